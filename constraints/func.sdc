@@ -70,10 +70,22 @@ set_output_delay {*}[at_mean_arrival reg_clk] -max 18.0 $reg_outputs
 set_output_delay {*}[at_mean_arrival reg_clk] -min 0.0 $reg_outputs
 
 # South, scan
-# With scan_en at 0 the scan inputs select no flip-flop input, and the scan
-# outputs are read by the tester only while it shifts.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The scan stage gives chains 0 to 5 to core_clk, chain 6 to rx_clk and chain
+# 7 to tx_clk then reg_clk. Each scan port gets its chain's clock and that
+# domain's budget. With scan_en at 0 no scan input reaches a register, but each
+# scan output is a register's output in this mode too.
+set_input_delay {*}[at_mean_arrival core_clk] -max 6.7 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_output_delay {*}[at_mean_arrival core_clk] -max 6.7 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay {*}[at_mean_arrival rx_clk] -max 6.4 [get_ports {scan_in[6]}]
+set_input_delay {*}[at_mean_arrival rx_clk] -min 0.0 [get_ports {scan_in[6]}]
+set_output_delay {*}[at_mean_arrival rx_clk] -max 6.4 [get_ports {scan_out[6]}]
+set_output_delay {*}[at_mean_arrival rx_clk] -min 0.0 [get_ports {scan_out[6]}]
+set_input_delay {*}[at_mean_arrival tx_clk] -max 6.4 [get_ports {scan_in[7]}]
+set_input_delay {*}[at_mean_arrival tx_clk] -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}[at_mean_arrival reg_clk] -max 18.0 [get_ports {scan_out[7]}]
+set_output_delay {*}[at_mean_arrival reg_clk] -min 0.0 [get_ports {scan_out[7]}]
 
 # Crossings between the asynchronous clocks
 # The FIFO pointers and the register handshake pass through synchronizers, and

@@ -1,11 +1,12 @@
 # Herat-SAR back end: scan chains, clock tree, routing, finishing and views.
 # Included by the Makefile, whose variables and content_stamp it uses.
 
-.PHONY: scan cts route finish views
+.PHONY: scan cts route eco finish views
 
 scan: $(BUILD)/scan/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
 finish: $(BUILD)/final/$(DESIGN).odb
 views: $(CORNERS:%=$(BUILD)/final/$(DESIGN)_%.lib)
 
@@ -25,7 +26,7 @@ $(BUILD)/scan/$(DESIGN).odb: $(BUILD)/scan/inputs.sha256
 $(BUILD)/scan/chains.json: $(BUILD)/scan/$(DESIGN).odb
 
 # Clock tree and post-tree repair
-$(BUILD)/cts/inputs.sha256: $(BUILD)/scan/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_TCL) flow/cts.tcl flow/balance.tcl constraints/func.sdc FORCE
+$(BUILD)/cts/inputs.sha256: $(BUILD)/scan/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_TCL) flow/cts.tcl flow/balance.tcl signoff/skew_schedule.csv constraints/func.sdc FORCE
 	$(content_stamp)
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
@@ -38,14 +39,22 @@ $(BUILD)/route/global.sha256: $(BUILD)/cts/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_
 $(BUILD)/route/$(DESIGN)_global.odb: $(BUILD)/route/global.sha256
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log
 
-$(BUILD)/route/inputs.sha256: $(BUILD)/route/$(DESIGN)_global.odb $(SRAM_LIBS) $(BACKEND_TCL) flow/detail_route.tcl constraints/func.sdc FORCE
+$(BUILD)/route/inputs.sha256: $(BUILD)/route/$(DESIGN)_global.odb $(SRAM_LIBS) $(BACKEND_TCL) flow/macro_paths.tcl flow/extract.tcl flow/detail_route.tcl constraints/func.sdc FORCE
 	$(content_stamp)
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/route/detail_route.log
 
+# Engineering change on the extracted detailed route: clock tuning, slew,
+# capacitance, setup and hold in both modes, and the changed nets routed
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_TCL) flow/balance.tcl flow/macro_paths.tcl flow/extract.tcl flow/eco.tcl signoff/skew_schedule.csv constraints/func.sdc constraints/shift.sdc FORCE
+	$(content_stamp)
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
+
 # Fill, final database, netlist, LEF, GDS and picture
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_TCL) flow/finish.tcl constraints/func.sdc FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_TCL) flow/finish.tcl constraints/func.sdc FORCE
 	$(content_stamp)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
@@ -55,7 +64,7 @@ $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN)
 $(BUILD)/final/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).odb
 
 # SPEF, timing reports, SDC and Liberty, one corner per session
-$(BUILD)/views/%/inputs.sha256: $(BUILD)/final/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_TCL) flow/macro_paths.tcl flow/views.tcl constraints/func.sdc FORCE
+$(BUILD)/views/%/inputs.sha256: $(BUILD)/final/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_TCL) flow/macro_paths.tcl flow/extract.tcl flow/views.tcl constraints/func.sdc FORCE
 	$(content_stamp)
 
 $(BUILD)/final/$(DESIGN)_%.lib: $(BUILD)/views/%/inputs.sha256

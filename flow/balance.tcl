@@ -5,12 +5,73 @@
 # latencies. These procedures add delay where a clock arrives early, never
 # where it arrives late, so that the latest arrival, the insertion delay,
 # stays what the deepest subtree gives.
+#
+# A clock pin in the skew schedule is held at its planned offset from the
+# mean of the domain's other pins instead: it takes no part in the latest
+# arrival or the mean, and is delayed only while it arrives more than a
+# quarter of the window before its planned arrival.
+
+# The skew schedule: a dict of pin pattern to offset in ns
+proc read_skew_schedule {file} {
+    set schedule [dict create]
+    set in [open $file]
+    set header 1
+    foreach line [split [read $in] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {$header} {
+            if {$line ne "pin,offset_ns,reason"} {
+                error "$file: header is not pin,offset_ns,reason"
+            }
+            set header 0
+            continue
+        }
+        set fields [split $line ,]
+        set offset [string trim [lindex $fields 1]]
+        if {[llength $fields] < 3 || ![string is double -strict $offset]} {
+            error "$file: cannot read the row '$line'"
+        }
+        dict set schedule [string trim [lindex $fields 0]] $offset
+    }
+    close $in
+    return $schedule
+}
+
+# The scheduled pins among the given latencies: a dict of pin to offset
+proc scheduled_pins {latencies schedule} {
+    set scheduled [dict create]
+    dict for {pin arrival} $latencies {
+        dict for {pattern offset} $schedule {
+            if {[string match $pattern $pin]} {
+                dict set scheduled $pin $offset
+            }
+        }
+    }
+    return $scheduled
+}
+
+# The latencies of the pins that the schedule leaves alone
+proc free_latencies {latencies scheduled} {
+    return [dict filter $latencies script {pin arrival} {expr {![dict exists $scheduled $pin]}}]
+}
+
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
 
 # Latest clock arrival at each register and macro clock pin of a clock, at
 # the first corner loaded, with the scan enable held at 0 so that no data
 # path through a clock gate counts
+# Parasitics come from placement estimates unless ::balance_estimate is 0,
+# where they have been extracted and read already
+set ::balance_estimate 1
+set ::balance_prefix clock_balance
 proc clock_sink_latencies {clock} {
-    estimate_parasitics -placement
+    if {$::balance_estimate} {
+        estimate_parasitics -placement
+    }
     set latencies [dict create]
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
@@ -65,21 +126,21 @@ proc delay_pins {names master} {
     }
     set centre [list [ord::dbu_to_microns [expr {$sum_x / [llength $names]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $names]}]]]
     insert_buffer -load_pins [get_pins $names] -buffer_cell $master -location $centre \
-        -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
+        -buffer_name ${::balance_prefix}_$balance_count -net_name ${::balance_prefix}_net_$balance_count
 }
 
 proc delay_pin {iterm master} {
     global balance_count
     incr balance_count
     insert_buffer -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] -buffer_cell $master \
-        -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
+        -buffer_name ${::balance_prefix}_$balance_count -net_name ${::balance_prefix}_net_$balance_count
 }
 
 # Balance a clock's subtrees. roots are the instances whose outputs the tree
 # builder built apart (each root gate's drive buffer, the ungated buffer);
 # the input pin of each gets the subtree's delay. window is the spread that
 # every sink should end within, below the latest.
-proc balance_clock {clock roots window {passes 10}} {
+proc balance_clock {clock roots window schedule {passes 10}} {
     global balance_count
     set balance_count 0
     set scan_enable [get_ports scan_en]
@@ -89,8 +150,10 @@ proc balance_clock {clock roots window {passes 10}} {
     # Subtrees first: shift a whole subtree while its latest sink stays a
     # quarter of the window below the domain's latest
     set latencies [clock_sink_latencies $clock]
+    set scheduled [scheduled_pins $latencies $schedule]
+    puts "balance: [dict size $scheduled] clock pins of $clock have a scheduled offset"
     set subtree [dict create]
-    dict for {pin arrival} $latencies {
+    dict for {pin arrival} [free_latencies $latencies $scheduled] {
         dict lappend subtree [clock_subtree_root $pin $root_names] $pin
     }
     foreach root $roots {
@@ -99,7 +162,7 @@ proc balance_clock {clock roots window {passes 10}} {
             continue
         }
         for {set step 0} {$step < 16} {incr step} {
-            set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+            set latest [tcl::mathfunc::max {*}[dict values [free_latencies $latencies $scheduled]]]
             set values [lmap pin [dict get $subtree $name] {dict get $latencies $pin}]
             set low [tcl::mathfunc::min {*}$values]
             set high [tcl::mathfunc::max {*}$values]
@@ -118,10 +181,17 @@ proc balance_clock {clock roots window {passes 10}} {
     # before the window get a delay buffer of their own, at their centre,
     # which delays nothing else; each early SRAM clock pin gets one beside it
     for {set pass 0} {$pass < $passes} {incr pass} {
-        set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+        set free [free_latencies $latencies $scheduled]
+        set latest [tcl::mathfunc::max {*}[dict values $free]]
+        set mean [mean_of [dict values $free]]
         set early [dict create]
         dict for {pin arrival} $latencies {
-            if {$arrival < $latest - $window} {
+            if {[dict exists $scheduled $pin]} {
+                set planned [expr {$mean + [dict get $scheduled $pin]}]
+                if {$arrival < $planned - $window / 4} {
+                    dict lappend early $pin $pin
+                }
+            } elseif {$arrival < $latest - $window} {
                 set iterm [sta::sta_to_db_pin [get_pins $pin]]
                 if {[[[$iterm getInst] getMaster] isBlock]} {
                     dict lappend early $pin $pin
@@ -132,18 +202,24 @@ proc balance_clock {clock roots window {passes 10}} {
         }
         set delayed 0
         dict for {name pins} $early {
-            if {[tcl::mathfunc::max {*}[lmap pin $pins {dict get $latencies $pin}]] < $latest - 0.25} {
+            if {[dict exists $scheduled $name] \
+                    || [tcl::mathfunc::max {*}[lmap pin $pins {dict get $latencies $pin}]] < $latest - 0.25} {
                 delay_pins $pins sky130_fd_sc_hd__clkbuf_4
                 incr delayed
             }
         }
         set latencies [clock_sink_latencies $clock]
-        set values [dict values $latencies]
-        puts [format "balance: pass %d, %d groups delayed, %s arrivals %.3f to %.3f ns" $pass $delayed $clock \
-            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        set values [dict values [free_latencies $latencies $scheduled]]
+        puts [format "balance: pass %d, %d groups delayed, %s arrivals %.3f to %.3f ns, mean %.3f ns" $pass $delayed $clock \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean_of $values]]
         if {!$delayed} {
             break
         }
+    }
+    set mean [mean_of $values]
+    dict for {pin offset} $scheduled {
+        puts [format "balance: scheduled %s at %.3f ns, %+.3f ns from the mean (planned %+.3f)" $pin \
+            [dict get $latencies $pin] [expr {[dict get $latencies $pin] - $mean}] $offset]
     }
     unset_case_analysis $scan_enable
     puts "balance: $balance_count delay buffers on $clock"
@@ -189,9 +265,9 @@ proc port_register_clock_pins {clock} {
 }
 
 # Delay the port registers of a clock that arrive more than lead before the
-# mean of all its sinks, since sign-off holds port registers near the mean
-# that the port budgets count from
-proc balance_port_registers {clock lead} {
+# mean of its unscheduled sinks, since sign-off holds port registers near the
+# mean that the port budgets count from
+proc balance_port_registers {clock lead schedule} {
     global balance_count
     set scan_enable [get_ports scan_en]
     set_case_analysis 0 $scan_enable
@@ -199,8 +275,8 @@ proc balance_port_registers {clock lead} {
     set first $balance_count
     for {set pass 0} {$pass < 8} {incr pass} {
         set latencies [clock_sink_latencies $clock]
-        set values [dict values $latencies]
-        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set values [dict values [free_latencies $latencies [scheduled_pins $latencies $schedule]]]
+        set mean [mean_of $values]
         set early [dict create]
         foreach pin $port_pins {
             if {[dict exists $latencies $pin] && [dict get $latencies $pin] < $mean - $lead} {

@@ -110,17 +110,29 @@ set drive_buffers [list [add_drive_buffer $core_mux X core_clk_mux_buffer]]
 foreach gate $root_gates {
     lappend drive_buffers [add_drive_buffer $gate GCLK [string map {. _} [$gate getName]]_buffer]
 }
+
+# The other domains' muxes get a drive buffer too: in run r09 the reg_clk
+# mux drove the wire to its tree's root alone, with 0.95 ns of slew at the
+# root at the slow corner and up to 467 ps at reg_clk's clock pins at the
+# typical one
+set domain_buffers {}
+foreach mux $muxes {
+    if {$mux ne $core_mux} {
+        set clock [[[$mux findITerm A0] getNet] getName]
+        lappend domain_buffers [add_drive_buffer $mux X ${clock}_mux_buffer]
+    }
+}
 global_connect
 detailed_placement
 
 # Hold the muxes, root gates and the buffers beside them where they are,
 # since the tree builder would otherwise move them towards their sinks
-foreach inst [concat $muxes $root_gates [list $ungated_buffer] $drive_buffers] {
+foreach inst [concat $muxes $root_gates [list $ungated_buffer] $drive_buffers $domain_buffers] {
     $inst setPlacementStatus FIRM
 }
 
 # Build a tree for each net below the trunk: each root gate's buffered
-# output, the ungated net and the other domains' mux outputs. The trunk from
+# output, the ungated net and the other domains' buffered mux outputs. The trunk from
 # the core_clk mux to the root gates is the mux's buffer and its wire alone:
 # left to the tree builder it got two more levels at the middle of the band
 # (0.58 ns) and delay buffers to balance the subtrees (4.88 ns of insertion
@@ -131,10 +143,8 @@ set clock_nets [list [$block findNet core_clk_ungated]]
 foreach buffer [lrange $drive_buffers 1 end] {
     lappend clock_nets [[$buffer findITerm X] getNet]
 }
-foreach mux $muxes {
-    if {$mux ne $core_mux} {
-        lappend clock_nets [[$mux findITerm X] getNet]
-    }
+foreach buffer $domain_buffers {
+    lappend clock_nets [[$buffer findITerm X] getNet]
 }
 clock_tree_synthesis \
     -clk_nets [lmap net $clock_nets {$net getName}] \
@@ -155,12 +165,19 @@ global_connect
 # earlier than the domain's latest gets a delay buffer between its gate and
 # the gate's drive buffer, and then every net that drives sinks whose
 # earliest is more than the window earlier gets one at its driver. Each step
-# is timed again before the next.
+# is timed again before the next. Clock pins in the skew schedule are held
+# at their offsets instead. Port registers that arrive more than 0.1 ns
+# before the mean are delayed last: on run r09 the dsp_in capture registers,
+# held only to within 0.15 ns below the mean on late arrivals, missed setup
+# by 0.19 ns at sign-off, where their early arrival counts. With no lead at
+# all, a trial on run r09's placement delayed registers just under the mean
+# to 0.4 ns above it, beyond the latest arrival.
 set_propagated_clock [all_clocks]
 source flow/balance.tcl
-balance_clock core_clk [concat [lrange $drive_buffers 1 end] [list [$block findInst core_clk_ungated_buffer]]] 0.55
+set schedule [read_skew_schedule signoff/skew_schedule.csv]
+balance_clock core_clk [concat [lrange $drive_buffers 1 end] [list [$block findInst core_clk_ungated_buffer]]] 0.55 $schedule
 foreach clock {core_clk rx_clk tx_clk reg_clk} {
-    balance_port_registers $clock 0.15
+    balance_port_registers $clock 0.1 $schedule
 }
 detailed_placement
 global_connect

@@ -2,6 +2,8 @@
 
 source flow/common.tcl
 source flow/backend.tcl
+source flow/macro_paths.tcl
+source flow/extract.tcl
 
 # Detailed routing is most of the run: it takes eight threads, pinned, so
 # that a rerun repeats exactly
@@ -41,3 +43,13 @@ report_design_area
 
 write_db $build_dir/route/$design.odb
 progress "wrote $build_dir/route/$design.odb"
+
+# Extract both corners for the engineering change, and report the detailed
+# route's timing on them, in the functional mode
+extract_corners $build_dir/route/$design
+read_corner_spefs $build_dir/route/$design
+report_slack_table $build_dir/route/slack.txt
+report_macro_paths $build_dir/route/macro_paths.txt
+report_clock_arrivals $build_dir/route/clock_arrivals.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/route/electrical.txt
+progress "extracted and timed the detailed route"

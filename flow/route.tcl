@@ -75,8 +75,11 @@ if {$overflow} {
     error "route: the global route overflows by $overflow, see $build_dir/route/congestion.rpt"
 }
 
-# Repair slew and capacitance on the routed estimates
-repair_design
+# Repair slew and capacitance on the routed estimates, with a fifth of each
+# limit to spare: on run r09 the detailed route and its diodes left 1,182
+# pins over the slew limit and 40 SRAM read-data outputs over their
+# capacitance limit that the global route's estimate had passed
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/backend.tcl
 source flow/macro_paths.tcl
+source flow/extract.tcl
 
 # Load one corner alone. With two loaded, the fast model takes the slow
 # corner's clock-to-output and hides hold misses at the next level.
@@ -15,13 +16,9 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 
-# Extract with the corner's rules: maximum RC at the slow corner, minimum at
-# the fast one
-set rules [dict create ss_100C_1v60 max ff_n40C_1v95 min]
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rules $corner].calibre
-write_spef $final_dir/${design}_$corner.spef
-read_spef $final_dir/${design}_$corner.spef
+# Extract with the corner's rules and the kit's cut resistances
+extract_corners $final_dir/$design
+read_corner_spefs $final_dir/$design
 progress "extracted the $corner parasitics"
 
 # Report timing on the extracted parasitics, in the functional mode as the

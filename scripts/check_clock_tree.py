@@ -47,6 +47,11 @@ if {$spef ne ""} {
     read_spef $spef
     puts "RESULT parasitics spef"
 } elseif {$routed} {
+    # Each cut's resistance in ohms, which the technology LEF leaves out, as
+    # the flow's extraction (flow/common.tcl, set_cut_resistance) gives it
+    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules
     puts "RESULT parasitics extracted"

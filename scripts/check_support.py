@@ -120,7 +120,7 @@ def read_liberty_tcl(corner):
     return "\n".join(lines) + "\n"
 
 
-def latest_database(stages=("final", "route", "cts")):
+def latest_database(stages=("final", "eco", "route", "cts")):
     """The database of the latest stage that the flow has written."""
     for stage in stages:
         path = BUILD / stage / f"{DESIGN}.odb"
