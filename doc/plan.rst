@@ -967,14 +967,22 @@ The clock-tree stage builds the structure below; the tree builder fills in the t
   middle of the central band, where the six root gates and the buffer of the ungated registers stand together.
 * A ``clkbuf_16`` beside each root gate drives its subtree, since the tree builder puts the root of each net's tree
   at its sinks and a gate alone then drives the wire there.
+* A ``clkbuf_16`` beside the ``rx_clk``, ``tx_clk`` and ``reg_clk`` muxes drives each of those trees: run r09's
+  ``reg_clk`` mux drove its tree's root alone, with 0.95 ns of slew there at the slow corner.
 * The tree builder builds one tree for each net below the trunk: each root gate's buffered output, the ungated net,
-  and the ``rx_clk``, ``tx_clk`` and ``reg_clk`` mux outputs. Left to build the trunk too, it added two levels at the
+  and the ``rx_clk``, ``tx_clk`` and ``reg_clk`` buffered mux outputs. Left to build the trunk too, it added two levels at the
   middle of the band and delay buffers in every subtree (4.88 ns of insertion delay and 0.91 ns of skew, run r08).
 * The subtrees then end at different latencies, and a balancing step adds delay where a clock arrives early, never
   where it arrives late: a subtree whose latest sink is well before the domain's latest gets delay buffers ahead
   of its drive buffer, then the register pins of each leaf net that arrive more than 0.55 ns before the latest get
-  a buffer of their own, and each early SRAM clock pin one beside it. Last, the port registers of each domain that
-  arrive more than 0.15 ns before its mean get delay, since the port budgets count from the mean.
+  a buffer of their own, and each early SRAM clock pin one beside it. A pin in the skew schedule is held at its
+  offset instead, and takes no part in the latest arrival or the mean. Last, the port registers of each domain that
+  arrive more than 0.1 ns before its mean get delay, since the port budgets count from the mean.
+* The estimates that the balancing step reads put whole subtrees up to 0.4 ns early or late against the
+  extraction (run r09: the scheduler's subtree 0.42 ns later, ``dsp_out``'s 0.21 ns earlier). The engineering
+  change stage after the detailed route therefore sizes up the drivers of clock nets whose sinks are slow, takes
+  subtree delays off the latest subtree while it stays the latest, and runs the balancing again on the extracted
+  parasitics, with a window of 0.45 ns; only the changed nets are routed again.
 
 Insertion delay at the slow corner was budgeted against the specification's 4.0 ns for every sink: mux 0.35 ns,
 trunk from the south edge 0.9 ns, root gate 0.55 ns, branch and leaves 1.5 ns, so the nominal sink near 3.3 ns.
@@ -999,7 +1007,8 @@ SRAM or loop path, and these rules apply to it.
 
 The candidates are an early clock on the ``rbuf`` and ``ctx`` port 1 pins, for the half-period reads, and an early
 clock on the ``ctx`` port 0 pins or a late one on the loop's read-data registers, for the loop. The estimated worst
-read needs none.
+read needed none; the routed run r09 missed the ``rbuf`` reads by 0.664 ns, and the ``rbuf`` port 1 pins now have
+an early offset of 1.0 ns (see the skew schedule). The loop met with 0.581 ns to spare and has no offset.
 
 Scan
 ----

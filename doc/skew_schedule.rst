@@ -10,7 +10,46 @@ its size and the worst slack with and without it. The project's clock check read
 Scheduled offsets
 -----------------
 
-None. No offset has been scheduled in run r09, the first routed run.
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins
+     - offset
+     - reason
+   * - ``u_rx_core.u_buf_mgr.rbuf_b*.u_macro/clk1``, the six ``rbuf`` read ports
+     - -1.0 ns against the mean of ``core_clk``'s other clock pins
+     - the read data leaves on the falling edge and crosses the central band to the bank mux in ``dsp_out``, half a
+       period; run r09, with these pins balanced into the registers' window and no offset, missed those reads by
+       0.664 ns, while the ports' chip select had 1.611 ns to spare
+
+The tree builder leaves the ``rbuf`` port 1 pins about 1 ns before the registers on its own. The clock-tree stage
+holds each scheduled pin at its offset: it takes the pin out of the latest arrival and the mean, and delays it only
+while it arrives more than a quarter of the 0.55 ns window before its planned arrival. In run r10 the tree stage
+left the six pins 0.81 to 0.96 ns before the mean on the estimated wires (3.16 to 3.32 ns against 4.12 ns).
+
+Worst setup slack at ss_100C_1v60 on the paths that the offset moves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - without the offset (run r09)
+     - with it (run r10)
+   * - ``rbuf`` reads into the bank mux, global route before repair
+     - +0.828 ns
+     - +1.661 ns
+   * - ``rbuf`` reads, detailed route, the flow's extraction
+     - -0.664 ns (views)
+     - +1.549 ns
+   * - ``rbuf`` port 1 inputs (chip select, address), global route before repair
+     - +1.317 ns
+     - +1.300 ns
+   * - ``rbuf`` port 1 inputs, detailed route, the flow's extraction
+     - +1.611 ns (views)
+     - +1.309 ns
+
+The two runs differ in more than the offset (r10 also tunes the tree and repairs differently), so each pair
+compares the same paths in two layouts, not the offset alone.
 
 Balancing delays
 ----------------

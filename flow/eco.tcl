@@ -9,6 +9,11 @@ source flow/common.tcl
 source flow/backend.tcl
 source flow/macro_paths.tcl
 source flow/extract.tcl
+source flow/balance.tcl
+
+# The clock procedures read the extracted parasitics that this stage reads,
+# not placement estimates
+set ::balance_estimate 0
 
 # Eight threads, pinned, as the detailed route has
 set_thread_count 8
@@ -78,9 +83,6 @@ global_route -start_incremental
 # subtree delays that the tree step added are taken off the latest subtree
 # while it stays the latest, and the balancing of the tree step runs again
 # on extracted delays, with the skew schedule's offsets.
-source flow/balance.tcl
-set ::balance_estimate 0
-set ::balance_prefix clock_tune
 set schedule [read_skew_schedule signoff/skew_schedule.csv]
 set roots {}
 foreach inst [$block getInsts] {
@@ -147,16 +149,52 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 set upsized 0
+set largest {}
 foreach name [dict keys $slow_drivers] {
     set inst [$block findInst $name]
     set index [lsearch $clock_buffers [[$inst getMaster] getName]]
     if {$index >= 0 && $index < [llength $clock_buffers] - 1} {
         $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$index + 1}]]]
         incr upsized
+    } else {
+        lappend largest $name
     }
 }
 puts "eco: $slow_pins clock pins over 0.2 ns of slew, on [dict size $slow_drivers] nets; $upsized drivers sized up"
 
+# A net whose driver is the largest buffer already has slow sinks because
+# its wire is long: in the trial on run r09 these were the leaf nets of
+# reg_clk and tx_clk, whose registers lie apart. Its slow sinks get a
+# clkbuf_8 for each 150 um square that they lie in, at their centre.
+set ::balance_prefix clock_split
+set split 0
+foreach name $largest {
+    set net [[[$block findInst $name] findITerm X] getNet]
+    set squares [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || ![string is double $slew] || $slew <= 0.2} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set key [expr {int($x / 150)}],[expr {int($y / 150)}]
+        dict lappend squares $key [get_full_name $pin]
+    }
+    dict for {key pins} $squares {
+        delay_pins $pins sky130_fd_sc_hd__clkbuf_8
+        incr split
+    }
+    puts "eco: $name drives slow sinks in [dict size $squares] squares"
+}
+puts "eco: $split buffers put in beside slow clock sinks"
+
+set ::balance_prefix clock_tune
 set root_names [lmap root $roots {$root getName}]
 for {set step 0} {$step < 6} {incr step} {
     set latencies [clock_sink_latencies core_clk]
@@ -182,6 +220,47 @@ balance_clock core_clk $roots 0.45 $schedule
 foreach clock {core_clk rx_clk tx_clk reg_clk} {
     balance_port_registers $clock 0.1 $schedule
 }
+
+# Useful skew at input ports. The dsp_in_class inputs reach the segmenter's
+# per-class state through about twenty gates, and no repair closed them
+# before the route (-0.678 ns on run r10's global route, -0.19 ns at
+# sign-off on run r09). Sign-off lets a port path's register stand up to
+# 0.5 ns from the clock's mean, so the register of each input path that
+# misses setup is delayed, a small buffer at a time, while it stays within
+# 0.3 ns after the mean.
+proc delay_input_captures {clock late passes} {
+    set ::balance_prefix clock_skew
+    set_case_analysis 0 [get_ports scan_en]
+    set delayed 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set latencies [clock_sink_latencies $clock]
+        set mean [mean_of [dict values $latencies]]
+        set pins [dict create]
+        foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1 \
+                -scenes [lindex $::corners 0]] {
+            set start [get_property $path startpoint]
+            if {![get_property $start is_port]} {
+                continue
+            }
+            set name "[get_full_name [get_cells -of_objects [get_property $path endpoint]]]/CLK"
+            if {[dict exists $latencies $name] && [dict get $latencies $name] < $mean + $late} {
+                dict set pins $name 1
+            }
+        }
+        if {![dict size $pins]} {
+            break
+        }
+        foreach name [dict keys $pins] {
+            delay_pins [list $name] sky130_fd_sc_hd__clkbuf_2
+            incr delayed
+        }
+        puts [format "eco: input captures of %s, pass %d: %d registers delayed against a mean of %.3f ns" $clock $pass [dict size $pins] $mean]
+    }
+    unset_case_analysis [get_ports scan_en]
+    set ::balance_prefix clock_tune
+    return $delayed
+}
+puts "eco: [delay_input_captures core_clk 0.3 3] delay buffers at input captures of core_clk"
 progress "tuned the clock tree"
 
 # Slew and capacitance, with a little to spare, then setup at the slow
@@ -214,7 +293,24 @@ foreach inst [$block getInsts] {
     }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+
+# Keep a site free on each side of every new and resized cell. Placed
+# against a routed register, a new buffer left it without a usable access
+# point for one pin, and the router stopped (DRT-1231), in two trials on
+# run r09.
+set moving {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]} {
+        lappend moving [$inst getName]
+    }
+}
+if {[llength $moving]} {
+    set_placement_padding -instances [get_cells $moving] -left 1 -right 1
+}
+if {[catch {detailed_placement} message]} {
+    puts "eco: detailed placement stopped: $::errorInfo"
+    error "eco: detailed placement stopped: $message"
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -253,14 +349,21 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $moved] cells new, resized or moved; $rerouted nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion.rpt
-detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
+
+# Find pin access for every cell once, here, and route with it. Left to
+# the router, which finds pin access again among the wires already routed,
+# it stopped on registers' reset pins without an access point (DRT-1231) in
+# two trials on run r09 and in the first pass of run r10.
+pin_access
+detailed_route -no_pin_access -output_drc $eco_dir/drc.rpt -verbose 1
 progress "routed the change"
 
 # Repair the antennas that the new wires show, and route again
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
-    detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
+    pin_access
+    detailed_route -no_pin_access -output_drc $eco_dir/drc.rpt -verbose 1
     incr rounds
 }
 check_antennas -report_file $eco_dir/antennas.txt
