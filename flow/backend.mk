@@ -33,7 +33,7 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log
 
 # Global route, repair and antennas; then detailed route, each saved
-$(BUILD)/route/global.sha256: $(BUILD)/cts/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_TCL) flow/macro_paths.tcl flow/congestion.tcl flow/route.tcl constraints/func.sdc FORCE
+$(BUILD)/route/global.sha256: $(BUILD)/cts/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_TCL) flow/macro_paths.tcl flow/congestion.tcl flow/balance.tcl flow/modes.tcl flow/route.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(content_stamp)
 
 $(BUILD)/route/$(DESIGN)_global.odb: $(BUILD)/route/global.sha256
@@ -50,7 +50,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 # Not yet part of the chain to finish: in run r10 its detailed route of the
 # changed nets stopped on registers' reset pins without an access point
 # (DRT-1231). `make eco` runs it alone.
-$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_TCL) flow/balance.tcl flow/macro_paths.tcl flow/extract.tcl flow/eco.tcl signoff/skew_schedule.csv constraints/func.sdc constraints/shift.sdc FORCE
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_TCL) flow/balance.tcl flow/modes.tcl flow/macro_paths.tcl flow/extract.tcl flow/eco.tcl signoff/skew_schedule.csv constraints/func.sdc constraints/shift.sdc FORCE
 	$(content_stamp)
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256

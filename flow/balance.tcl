@@ -64,13 +64,14 @@ proc mean_of {values} {
 # Latest clock arrival at each register and macro clock pin of a clock, at
 # the first corner loaded, with the scan enable held at 0 so that no data
 # path through a clock gate counts
-# Parasitics come from placement estimates unless ::balance_estimate is 0,
-# where they have been extracted and read already
-set ::balance_estimate 1
+# ::balance_estimate names the parasitics: "placement" or "global_routing"
+# estimates, made again before each measure, or "none" where they have been
+# extracted and read already
+set ::balance_estimate placement
 set ::balance_prefix clock_balance
 proc clock_sink_latencies {clock} {
-    if {$::balance_estimate} {
-        estimate_parasitics -placement
+    if {$::balance_estimate ne "none"} {
+        estimate_parasitics -$::balance_estimate
     }
     set latencies [dict create]
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
@@ -295,4 +296,100 @@ proc balance_port_registers {clock lead schedule} {
     }
     unset_case_analysis $scan_enable
     puts "balance: [expr {$balance_count - $first}] delay buffers at port registers of $clock"
+}
+
+# Useful skew at input ports. The dsp_in_class inputs reach the segmenter's
+# per-class state through about twenty gates, and no repair closed them
+# (-0.678 ns on run r10's global route, -0.442 ns at sign-off on run r10).
+# Sign-off lets a port path's register stand up to 0.5 ns from the clock's
+# mean, so the register of each input path that misses setup is delayed, a
+# small buffer at a time, while it stays within late ns after the mean. The buffers are named after prefix.
+proc delay_input_captures {clock late passes prefix} {
+    set saved $::balance_prefix
+    set ::balance_prefix $prefix
+    set_case_analysis 0 [get_ports scan_en]
+    set delayed 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set latencies [clock_sink_latencies $clock]
+        set mean [mean_of [dict values $latencies]]
+        set pins [dict create]
+        foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1 \
+                -scenes [lindex $::corners 0]] {
+            set start [get_property $path startpoint]
+            if {![get_property $start is_port]} {
+                continue
+            }
+            set name "[get_full_name [get_cells -of_objects [get_property $path endpoint]]]/CLK"
+            if {[dict exists $latencies $name] && [dict get $latencies $name] < $mean + $late} {
+                dict set pins $name 1
+            }
+        }
+        if {![dict size $pins]} {
+            break
+        }
+        foreach name [dict keys $pins] {
+            delay_pins [list $name] sky130_fd_sc_hd__clkbuf_2
+            incr delayed
+        }
+        puts [format "balance: input captures of %s, pass %d: %d registers delayed against a mean of %.3f ns" $clock $pass [dict size $pins] $mean]
+    }
+    unset_case_analysis [get_ports scan_en]
+    set ::balance_prefix $saved
+    return $delayed
+}
+
+# Split the clock nets whose sinks lie far apart. The tree builder's leaf
+# nets of rx_clk, tx_clk and reg_clk drive up to twenty registers spread
+# over hundreds of microns, and on run r10 168 clock pins, up to 545 ps at
+# hold_data[20] in reg_clk, missed sign-off's 150 ps of clock slew at the
+# typical corner. Each net whose registers span more than span um in x plus
+# y gets a clkbuf_8 for each square of side square um that they lie in, at
+# their centre.
+proc split_long_clock_nets {clocks span square} {
+    global balance_count
+    set saved $::balance_prefix
+    set ::balance_prefix clock_split
+    set split 0
+    set nets 0
+    set block [ord::get_db_block]
+    set done [dict create]
+    foreach clock $clocks {
+        foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {[dict exists $done [$net getName]]} {
+                continue
+            }
+            dict set done [$net getName] 1
+            set places [dict create]
+            set xs {}
+            set ys {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set box [$iterm getBBox]
+                set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+                set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+                lappend xs $x
+                lappend ys $y
+                dict lappend places [expr {int($x / $square)}],[expr {int($y / $square)}] \
+                    [get_full_name [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+            }
+            if {[llength $xs] < 2} {
+                continue
+            }
+            set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {$extent <= $span || [dict size $places] < 2} {
+                continue
+            }
+            incr nets
+            dict for {key pins} $places {
+                delay_pins $pins sky130_fd_sc_hd__clkbuf_8
+                incr split
+            }
+        }
+    }
+    set ::balance_prefix $saved
+    puts "balance: $nets clock nets of $clocks spanning over $span um split with $split buffers"
+    return $split
 }

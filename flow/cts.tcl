@@ -160,6 +160,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_connect
 
+# Split the clock nets whose sinks lie over 300 um apart, a buffer for each
+# 150 um square, before the balancing measures the tree
+source flow/balance.tcl
+split_long_clock_nets {core_clk rx_clk tx_clk reg_clk} 300 150
+detailed_placement
+global_connect
+
 # Balance the subtrees of core_clk, which the tree builder builds apart: a
 # subtree whose latest sink is more than a quarter of the skew target
 # earlier than the domain's latest gets a delay buffer between its gate and
@@ -173,7 +180,6 @@ global_connect
 # all, a trial on run r09's placement delayed registers just under the mean
 # to 0.4 ns above it, beyond the latest arrival.
 set_propagated_clock [all_clocks]
-source flow/balance.tcl
 set schedule [read_skew_schedule signoff/skew_schedule.csv]
 balance_clock core_clk [concat [lrange $drive_buffers 1 end] [list [$block findInst core_clk_ungated_buffer]]] 0.55 $schedule
 foreach clock {core_clk rx_clk tx_clk reg_clk} {

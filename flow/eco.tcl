@@ -10,10 +10,11 @@ source flow/backend.tcl
 source flow/macro_paths.tcl
 source flow/extract.tcl
 source flow/balance.tcl
+source flow/modes.tcl
 
 # The clock procedures read the extracted parasitics that this stage reads,
 # not placement estimates
-set ::balance_estimate 0
+set ::balance_estimate none
 
 # Eight threads, pinned, as the detailed route has
 set_thread_count 8
@@ -26,30 +27,6 @@ free_scan_enable
 set eco_dir $build_dir/eco
 file mkdir $eco_dir
 set block [ord::get_db_block]
-
-# Time one mode: clear the session's constraints, read the mode's and then
-# the extracted parasitics under the given prefix. In the functional mode the
-# scan enable is timed as a core input, as in every stage.
-proc use_mode {mode label} {
-    global sdc_file corners eco_dir
-    sta::clear_sta
-    # The port-budget helper refuses a second input delay with a reference
-    # pin on a port; the cleared constraints hold none
-    set ::clock_arrival::referenced {}
-    if {$mode eq "func"} {
-        read_constraints $sdc_file
-        set scan_ports [get_ports {scan_mode scan_en}]
-        unset_case_analysis $scan_ports
-        set_input_delay -clock core_clk 0.0 $scan_ports
-        set_propagated_clock [all_clocks]
-        free_scan_enable
-    } else {
-        read_constraints constraints/$mode.sdc
-        set_propagated_clock [all_clocks]
-    }
-    set_parasitics
-    read_corner_spefs $label
-}
 
 # Each instance's master and place, and each net's pins, to find what the
 # repair changed
@@ -221,46 +198,7 @@ foreach clock {core_clk rx_clk tx_clk reg_clk} {
     balance_port_registers $clock 0.1 $schedule
 }
 
-# Useful skew at input ports. The dsp_in_class inputs reach the segmenter's
-# per-class state through about twenty gates, and no repair closed them
-# before the route (-0.678 ns on run r10's global route, -0.19 ns at
-# sign-off on run r09). Sign-off lets a port path's register stand up to
-# 0.5 ns from the clock's mean, so the register of each input path that
-# misses setup is delayed, a small buffer at a time, while it stays within
-# 0.3 ns after the mean.
-proc delay_input_captures {clock late passes} {
-    set ::balance_prefix clock_skew
-    set_case_analysis 0 [get_ports scan_en]
-    set delayed 0
-    for {set pass 0} {$pass < $passes} {incr pass} {
-        set latencies [clock_sink_latencies $clock]
-        set mean [mean_of [dict values $latencies]]
-        set pins [dict create]
-        foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1 \
-                -scenes [lindex $::corners 0]] {
-            set start [get_property $path startpoint]
-            if {![get_property $start is_port]} {
-                continue
-            }
-            set name "[get_full_name [get_cells -of_objects [get_property $path endpoint]]]/CLK"
-            if {[dict exists $latencies $name] && [dict get $latencies $name] < $mean + $late} {
-                dict set pins $name 1
-            }
-        }
-        if {![dict size $pins]} {
-            break
-        }
-        foreach name [dict keys $pins] {
-            delay_pins [list $name] sky130_fd_sc_hd__clkbuf_2
-            incr delayed
-        }
-        puts [format "eco: input captures of %s, pass %d: %d registers delayed against a mean of %.3f ns" $clock $pass [dict size $pins] $mean]
-    }
-    unset_case_analysis [get_ports scan_en]
-    set ::balance_prefix clock_tune
-    return $delayed
-}
-puts "eco: [delay_input_captures core_clk 0.3 3] delay buffers at input captures of core_clk"
+puts "eco: [delay_input_captures core_clk 0.3 3 clock_tune_skew] delay buffers at input captures of core_clk"
 progress "tuned the clock tree"
 
 # Slew and capacitance, with a little to spare, then setup at the slow
@@ -274,11 +212,13 @@ progress "repaired on the extracted parasitics"
 # crossings' flops and the ports get hold checks that the functional mode
 # leaves out: run r09 missed hold there by up to 0.175 ns on flops and
 # 0.085 ns on outputs, at the fast corner.
-use_mode shift $route_spef
+use_mode shift
+read_corner_spefs $route_spef
 report_slack_table $eco_dir/slack_shift_before.txt
 repair_timing -hold -hold_margin 0.03 -verbose
 progress "repaired hold in shift mode"
-use_mode func $route_spef
+use_mode func
+read_corner_spefs $route_spef
 
 # Legalize the new and resized cells only: every cell that the repair left
 # as it was is locked meanwhile
@@ -386,7 +326,8 @@ report_clock_arrivals $eco_dir/clock_arrivals.txt
 report_hold_buffers $eco_dir/hold_buffers.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/electrical.txt
 report_design_area
-use_mode shift $eco_dir/$design
+use_mode shift
+read_corner_spefs $eco_dir/$design
 report_slack_table $eco_dir/slack_shift.txt
 
 progress "timed the change"

@@ -4,6 +4,8 @@ source flow/common.tcl
 source flow/backend.tcl
 source flow/macro_paths.tcl
 source flow/congestion.tcl
+source flow/balance.tcl
+source flow/modes.tcl
 
 # Eight threads, pinned, as the detailed route has, so that a rerun repeats
 # exactly
@@ -93,7 +95,27 @@ progress "repaired slew and capacitance, overflow [route_overflow $build_dir/rou
 # endpoints), which the logic behind that port, not sizing, decides.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_iterations 100 -verbose
+
+# Delay the registers of input paths that still miss setup, within 0.3 ns
+# after their clock's mean
+set ::balance_estimate global_routing
+puts "route: [delay_input_captures core_clk 0.3 3 clock_skew] delay buffers at input captures of core_clk"
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# Hold in shift mode. The tester clocks every domain from scan_clk, so the
+# crossings' flops and the ports get hold checks that the functional mode
+# leaves out; run r10, repaired in func mode only, missed them at sign-off
+# by up to 0.514 ns on 74 flops and 0.099 ns on 91 outputs. The session's
+# constraints are swapped for the shift mode's and back.
+use_mode shift
+estimate_parasitics -global_routing
+report_slack_table $build_dir/route/slack_shift_global_before_repair.txt
+repair_timing -hold -hold_margin 0.1 -verbose
+report_slack_table $build_dir/route/slack_shift_global.txt
+use_mode func
+estimate_parasitics -global_routing
+progress "repaired hold in shift mode"
 global_route -start_incremental
 detailed_placement
 file delete $build_dir/route/congestion_repair_timing.rpt

@@ -35,6 +35,19 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# In the functional mode each scan port has its chain's clock and that
+# domain's budget: 6.7 ns in core_clk, 6.4 ns in rx_clk and tx_clk, 18 ns for
+# the scan output of the reg_clk part; the bounds here are the tightest of them
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 6.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 6.4]
+
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
 reason = "the kit's SRAM Liberty limits these pins to 0.04 ns, which no cell in the kit meets, so the SDC holds them to 0.5 ns, the limit that the macros give their other inputs"
