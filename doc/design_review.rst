@@ -52,8 +52,8 @@ Plan review
      - high
      - No offset is fixed ahead of layout. Each is built inside its gated subtree where post-tree timing shows a
        miss, and recorded with the worst slack with and without it.
-     - the skew schedule (*Herat-SAR skew schedule*), run r09
-     - open: routed and extracted, the ``ctx`` writes have +0.581 ns and the ``rbuf`` reads miss by 0.664 ns with no offset scheduled (run r09); an early ``rbuf`` port 1 offset is next
+     - the skew schedule (*Herat-SAR skew schedule*), runs r09 and r10
+     - fixed for the SRAM and loop paths: with the ``rbuf`` port 1 clocks scheduled 1.0 ns early (measured 1.08 to 1.21 ns), the ``rbuf`` reads have +1.549 ns and the ``ctx`` writes +0.425 ns routed and extracted (run r10), against -0.664 ns for the reads with no offset (run r09); sign-off finds no SRAM or loop path among its setup misses
    * - 5
      - Read pins were assumed to face the read channel, but the LEFs put ``addr1[6:2]`` and ``csb1`` on the east
        face, ``addr1[8:7]`` on the south face and the ``stg`` data pins on the north and south faces. Two rows of
@@ -63,8 +63,8 @@ Plan review
        them and every write port facing a 50 um outer channel. Pin faces are taken as the LEFs give them, and the
        west and east face pins are reached through 80 um gaps with soft blockages and through the side strips at
        the ends of the centred rows. No macro is rotated.
-     - the floorplan on the frozen outline: floorplan check and global route, runs r08 and r09
-     - run r08 and r09: floorplan check passes; routed with no router violation
+     - the floorplan on the frozen outline: floorplan check and global route, runs r08 to r10
+     - runs r08 to r10: floorplan check passes; routed with no router violation; sign-off's routing check passes (r10)
    * - 6
      - At MTU 32 a 256-byte continuation segment arrives. The header takes one cell, and beats 5 to 32 are written
        past it into cells that the prefetch hands to other streams.
@@ -89,15 +89,15 @@ Plan review
      - A foreign reset reaches each domain as a flush synchronized into it. Address and data holding registers have
        no reset.
      - ``+test=resets``, sign-off crossing and recovery checks
-     - bench run passes; the sign-off crossing and recovery checks need the final netlist and have not run
+     - bench run passes; sign-off's crossings check passes on the final netlist and no recovery or removal path misses (run r10)
    * - 9
      - At idle the scanner walked all 512 contexts every tick, clocking ``cg_rx`` and the tables, and a class with
        rate 0 never filled its bucket, so ``cg_sched`` never closed. Both count against the 15% idle figure.
      - medium
      - Ungated open-context count with the pass skipped at zero, a pass that enables only ``cg_rx``, and a class
        with rate 0 unshaped with its bucket counted as full.
-     - idle power from the workload's idle window on the final netlist, run r09
-     - open: the check could not read run r09's final netlist (a scan-enable buffer and its net share one name); 5.8% of full load on the synthesized netlist of r05
+     - idle power from the workload's idle window on the final netlist, run r10
+     - open: 25.2% of full load on run r10's final netlist (12.391 against 49.206 mW; the clock network takes 5.3 mW and the registers 7.1 mW in the idle window), against 5.8% on the synthesized netlist of r05 without the tree
    * - 10
      - A class limited to 10% sends a 4 KB PDU, soon holds all eight slots, and DRR then sees no other class, so the
        link runs at 10%.
@@ -232,16 +232,16 @@ in the specification and the RTL.
      - Root gates at the middle of the central band behind a buffered trunk, a drive buffer beside each root gate,
        no leaf gates, the tree builder below the trunk only, and a balancing step that delays early subtrees,
        leaf groups, SRAM pins and port registers.
-     - clock-tree stage and the project's clock check, runs r07 to r09
-     - open: extracted at ss, insertion 4.618 ns against 4.0 and skew 1.086 ns against 0.7 (run r09)
+     - clock-tree stage and the project's clock check, runs r07 to r10
+     - open: by the project's check on the extracted layout at ss, insertion 4.491 ns against 4.0 and skew 1.050 ns against 0.7 aside from the scheduled offsets (run r10)
    * - 7
      - Global routing of the first placement overflowed at 4,215 gcells, most of them over the macro rows, because
        about 2,500 nets join the read channel to the logic below the south row through three 60 um gaps.
      - high
      - The macro rows stand along the north and south edges with their read ports facing one central band, so that
        no net crosses a row to join two parts of the logic.
-     - global route, runs r06 and r09
-     - fixed: no overflow at r06; at r09 two units, each in a gcell of no capacity at an SRAM pin
+     - global route, runs r06, r09 and r10
+     - fixed: no overflow at r06 and r10; at r09 two units, each in a gcell of no capacity at an SRAM pin
    * - 8
      - The flow estimated wires with the technology LEF's capacitance, about 40% of the platform's values fitted to
        extraction, so the flow read 4.21 ns of insertion delay where the project's clock check read 5.06 ns on the
@@ -257,5 +257,5 @@ in the specification and the RTL.
      - high
      - Not fixed. Sizing does not close it (no progress in 500 repair iterations at global route); a capture clock
        later than the mean, within sign-off's port-register window, or a register stage in the RTL would.
-     - route stage, run r09
-     - open: -0.741 ns over 25 endpoints at global route after repair (run r09, estimated); routed, the worst ``core_clk`` path is an ``rbuf`` read at -0.664 ns
+     - route stage, runs r09 and r10
+     - open: sign-off's extraction of run r10 finds -0.442 ns on 17 endpoints, all ``dsp_in_class[0]`` into ``pdu_beats_q``, with the port registers held within 0.1 ns below the mean; commit 3df9229 also delays the capturing registers up to 0.3 ns after the mean at global route (run r11, not finished when this was written)

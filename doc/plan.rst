@@ -980,9 +980,12 @@ The clock-tree stage builds the structure below; the tree builder fills in the t
   arrive more than 0.1 ns before its mean get delay, since the port budgets count from the mean.
 * The estimates that the balancing step reads put whole subtrees up to 0.4 ns early or late against the
   extraction (run r09: the scheduler's subtree 0.42 ns later, ``dsp_out``'s 0.21 ns earlier). The engineering
-  change stage after the detailed route therefore sizes up the drivers of clock nets whose sinks are slow, takes
-  subtree delays off the latest subtree while it stays the latest, and runs the balancing again on the extracted
-  parasitics, with a window of 0.45 ns; only the changed nets are routed again.
+  change stage (``flow/eco.tcl``) is written to mend that after the detailed route: it sizes up the drivers of
+  clock nets whose sinks are slow and splits the nets whose driver is already the largest, takes subtree delays
+  off the latest subtree while it stays the latest, runs the balancing again on the extracted parasitics with a
+  window of 0.45 ns, and then repairs slew, capacitance, setup and hold in both modes. Its edits run to the end,
+  but its route of the changed nets stops on the router (DRT-1231, registers' reset pins left without an access
+  point), so the chain to GDS does not pass through it yet.
 
 Insertion delay at the slow corner was budgeted against the specification's 4.0 ns for every sink: mux 0.35 ns,
 trunk from the south edge 0.9 ns, root gate 0.55 ns, branch and leaves 1.5 ns, so the nominal sink near 3.3 ns.

@@ -41,22 +41,23 @@ Worst setup slack at ss_100C_1v60 on the paths that the offset moves:
    * - ``rbuf`` reads, detailed route, the flow's extraction
      - -0.664 ns (views)
      - +1.549 ns
-   * - ``rbuf`` port 1 inputs (chip select, address), global route before repair
+   * - ``rbuf`` inputs, the worst of all ports' pins, global route before repair
      - +1.317 ns
      - +1.300 ns
-   * - ``rbuf`` port 1 inputs, detailed route, the flow's extraction
+   * - ``rbuf`` inputs, detailed route, the flow's extraction (a port 1 chip select in both runs)
      - +1.611 ns (views)
      - +1.309 ns
 
-The two runs differ in more than the offset (r10 also tunes the tree and repairs differently), so each pair
-compares the same paths in two layouts, not the offset alone.
+The two runs differ in more than the offset (r10 also delays port registers nearer the mean, buffers the link and
+register clocks' muxes and repairs with margin at global route), so each pair compares the same paths in two
+layouts, not the offset alone.
 
 Balancing delays
 ----------------
 
 The clock-tree stage adds delay buffers to bring early clock pins into a window below the latest one. These are
 not offsets: every pin they move ends within the 0.7 ns skew window of its domain, and none moves a pin later than
-the domain's latest sink. In run r09:
+the domain's latest sink. In run r10:
 
 .. list-table::
    :header-rows: 1
@@ -64,56 +65,60 @@ the domain's latest sink. In run r09:
    * - where
      - buffers
      - reason
-   * - ahead of the drive buffer of ``cg_reg``'s subtree, and of other subtrees whose latest sink was early
-     - 12
-     - the tree builder builds each subtree apart, and ``cg_reg``'s 233 registers ended at 2.64 to 2.79 ns against
-       4.29 ns for ``cg_buf``'s
-   * - at early register groups of a leaf net, and beside each early SRAM clock pin
-     - 89
-     - the SRAM clock pins ended 1 to 1.9 ns before the registers, outside the window
-   * - at port registers more than 0.15 ns before their domain's mean
-     - 38 (34 ``core_clk``, 4 ``rx_clk``)
+   * - ahead of the drive buffers of subtrees whose latest sink was early, at early register groups of a leaf
+       net, and beside early SRAM clock pins other than the scheduled ones
+     - 108 (``core_clk``)
+     - the tree builder builds each subtree apart: before balancing, the subtrees' latest sinks lay between
+       3.99 ns (``cg_reg``) and 4.34 ns (``cg_sched``), and their earliest from 2.76 ns
+   * - at port registers more than 0.1 ns before their domain's mean
+     - 40 (36 ``core_clk``, 4 ``rx_clk``)
      - the port budgets count from the mean register arrival, and sign-off holds port registers near it
 
 SRAM and context-loop paths
 ---------------------------
 
-Worst setup slack at ss_100C_1v60 on the paths that the schedule is for. With no offset scheduled, the slack
-without offsets is the slack shown.
+Worst setup slack at ss_100C_1v60 on the paths that the schedule is for, with the ``rbuf`` port 1 offset in r10
+and without any offset in r09.
 
 .. list-table::
    :header-rows: 1
 
    * - paths
-     - global route, before repair (ns)
-     - routed and extracted (ns)
+     - r09, routed and extracted (views)
+     - r10, global route before repair
+     - r10, routed and extracted (views)
    * - ``ctx`` reads (port 1 to the loop registers)
-     - +4.681
      - +4.576
+     - +4.656
+     - +4.293
    * - ``ctx`` writes (into port 0), the end of the context loop
-     - -0.182
      - +0.581
+     - -0.108
+     - +0.425
    * - ``rbuf`` reads (port 1 to the bank mux)
-     - +0.828
      - -0.664
-   * - ``rbuf`` writes
-     - +1.317
+     - +1.661
+     - +1.549
+   * - ``rbuf`` inputs (worst of all ports' pins)
      - +1.611
+     - +1.300
+     - +1.309
    * - ``stg`` reads
-     - +2.645
      - +1.821
+     - +2.865
+     - +2.875
    * - ``stg`` writes
-     - +4.589
      - +5.345
+     - +4.389
+     - +4.859
 
-The figures before repair come from run r09's global route with estimated parasitics (the flow's report of the
-SRAM and loop paths); the routed figures come from the extracted slow-corner view of the same run. Every SRAM
-figure rests on the kit's typical-only SRAM model with the 10% derate and is an estimate.
+The global-route figures are the flow's report on estimated parasitics before repair; the routed figures come
+from the flow's extracted slow-corner view, with the kit's cut resistances in r10 and without them in r09. Every
+SRAM figure rests on the kit's typical-only SRAM model with the 10% derate and is an estimate. Sign-off's
+extraction of r10 finds no setup miss on any SRAM or loop path: its 17 misses are all ``dsp_in_class`` inputs.
 
-Routed and extracted (run r09), the ``ctx`` writes have 0.581 ns to spare, so the loop needs no offset, and the
-``rbuf`` reads miss by 0.664 ns. That is the case the plan foresees for an early clock on the ``rbuf`` port 1
-pins: the tree builder had left those pins 1 to 1.9 ns early, and the balancing step moved them into the
-registers' window. The next run schedules an early offset on them, held out of the balancing, and records here
-its size and the worst slack with and without it. With the extracted tree the domain's skew is 1.086 ns and its
-latest sink 4.618 ns (run r09), against 0.557 and 4.313 ns on the estimated wires that the balancing step read, so
-the balancing must also leave margin for extraction.
+The loop (``ctx`` writes) meets with 0.425 ns to spare in r10, so it has no offset. The project's clock check on
+r10 reads the ``rbuf`` port 1 pins 1.083 to 1.210 ns before the mean of the other ``core_clk`` pins (planned 1.0,
+at most 1.5), and the domain's skew aside from them 1.050 ns with its latest sink at 4.491 ns, both over the
+targets; the balancing step reads estimated wires, and the stage meant to balance again on the extracted route
+cannot route its changes yet (see the run record of r10).

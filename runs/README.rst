@@ -100,6 +100,24 @@ estimate. r01, r02 and r04 ran flow scripts ahead of their first commit, on the 
      - 1 after repair, beside an SRAM pin
      - 0 router violations, 0 antenna
      - 655,675 routed
+   * - r10, skew schedule, rebuilt from the placement
+     - 016b7d5 to the detailed route, 33929cb from finish
+     - GDS and views, then the whole sign-off run
+     - -0.442 routed, sign-off's extraction
+     - -4.422
+     - -0.051 func, -0.318 shift, sign-off's extraction
+     - 0
+     - 0 router violations, 0 antenna; DRC and LVS in the record
+     - 666,253 routed
+   * - r11, clock nets split, shift hold at global route
+     - 3df9229
+     - detailed route, running when r10 was recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: `r01 and r02 <r01_synthesis.rst>`_, `r03 and r05 <r03_place.rst>`_, `r04 <r04_backend_trial.rst>`_,
-`r06 and r07 <r06_edge_rows.rst>`_, `r08 and r09 <r08_frozen_netlist.rst>`_.
+`r06 and r07 <r06_edge_rows.rst>`_, `r08 and r09 <r08_frozen_netlist.rst>`_, `r10 <r10_skew_schedule.rst>`_.

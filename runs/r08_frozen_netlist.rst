@@ -110,3 +110,7 @@ and ``core_clk`` misses hold by 0.001 ns on one endpoint. Hold buffers: 243, 2,4
 are in the README and in ``signoff/pending``. The final netlist names each of the 177 scan-enable buffers and its
 output net alike (``scan_enable_tree_L_N`` with the resizer's suffix), so every check that reads that netlist
 stopped on it; the scan stage names them apart from commit 2b2bafa on.
+
+The run left DRC and LVS unreported when it was stopped. A later sign-off run of those two checks alone
+(``signoff run --only drc,lvs``) on r09's GDS and final netlist passed both: drc in 3,244 s, lvs in 1,676 s, with
+the SRAM macros as black boxes and density not checked.
