@@ -100,3 +100,21 @@ changed; and in both passes on r10's route, the first with a site kept free besi
 the second also with the router taking the pin access found once (``-no_pin_access``). Finish therefore reads
 the detailed route, and the figures of this run come without the stage. The cause inside the router is not
 found.
+
+Sign-off
+--------
+
+``make signoff`` ran the whole sign-off command on r10 and the project's checks beside it, at commit 33929cb.
+SIGNOFF FAIL: 24 checks passed (lock, design, size, bench, coverage, structure, equiv, crossings, antenna, gatesim,
+placement, power, grid, parasitics, corners, macros, routing, ir, rtl, lvs, drc, constrained, exceptions, goals);
+sdc failed on the scan ports' func-mode budgets, which had no ``[[timing.port]]`` entry, and record failed with no
+``runs/signoff.csv``; mutants, slack, clocks and electrical are open. DRC took 3,323 s and LVS 2,096 s, with the
+SRAM macros as black boxes and density not checked. Sign-off's power on the workload's full-load window is 174.0
+mW, and its static IR drop 0.50% on VDD and 0.49% on VSS. The misses, with their figures, are in the README and
+``signoff/pending``. With the scan ports' entries added (commit 3df9229), ``signoff run --only sdc`` on the same
+layout passed.
+
+The project's checks: the eight scan chains flush on the final netlist (1,309 to 1,310 flip-flops in each
+``core_clk`` chain, 657 in ``rx_clk``, 190 in the ``tx_clk`` and ``reg_clk`` chain); no control output is unknown
+after reset; hold buffers are 0.40% of the cell area; the outline and feed points pass; the clock check fails on
+``core_clk`` skew (1.050 ns) and insertion (4.491 ns) and passes the six offsets; idle power fails at 25.2%.

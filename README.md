@@ -11,13 +11,15 @@ the chip, and [doc/skew_schedule.rst](doc/skew_schedule.rst) gives the clock off
 ![Routed design, run r10](runs/r10_layout.png)
 
 **Status: not signed off.** Run r10 rebuilt the design from the placement with the flow of commit 33929cb
-(synthesis unchanged, the frozen RTL) and `make signoff` ran on it: SIGNOFF FAIL. Every check that reads the
-final netlist now runs (r09's netlist could not be read), and rtl, structure, crossings, equiv, gatesim, power,
-ir, parasitics, constrained and exceptions pass; the `rbuf` reads that missed by 0.664 ns in r09 meet with the
-scheduled offset. Open: setup by 0.442 ns on the `dsp_in_class` inputs, hold in shift mode by up to 0.514 ns and
-in func mode by 0.051 ns, slew and capacitance, clock-pin slew and one port-skew item in shift mode, mutants, the
-`core_clk` skew and insertion targets and idle power; the sdc check fails on the scan ports' missing budget
-entries, which commit 3df9229 adds. Run r11 (commit 3df9229, moves that act on those misses before the detailed
+(synthesis unchanged, the frozen RTL) and `make signoff` ran on it end to end, both modes at all three corners:
+SIGNOFF FAIL, 24 checks passed, sdc and record failed, mutants, slack, clocks and electrical open. Every check that
+reads the final netlist now runs (r09's netlist could not be read); DRC and LVS pass, and so do rtl, structure,
+crossings, equiv, gatesim, power, IR drop, parasitics, constrained and exceptions. The `rbuf` reads that missed by
+0.664 ns in r09 meet with the scheduled offset. Open: setup by 0.442 ns on the `dsp_in_class` inputs, hold in shift
+mode by up to 0.514 ns and in func mode by 0.051 ns, slew and capacitance, clock-pin slew and one port-skew item in
+shift mode, mutants, the `core_clk` skew and insertion targets and idle power. The sdc check failed on the scan
+ports' missing budget entries, which commit 3df9229 adds (the sdc check alone then passed on r10); the record
+check failed because no run has written `runs/signoff.csv` yet. Run r11 (commit 3df9229, moves that act on those misses before the detailed
 route) was still running when this was written, and none of its figures are used here. Each figure names the run
 in [runs/](runs/README.rst) that made it.
 
@@ -78,7 +80,7 @@ the constraints for both modes, the flow from synthesis to GDS and the hand-off 
 Liberty at ss_100C_1v60 and ff_n40C_1v95, one corner a session), the floorplan on the frozen outline, the scan
 chains, the project's own checks with their bad inputs, and CI. In the r10 sign-off run (`make signoff`, commit
 33929cb): lock, design, size, bench, coverage, structure, equiv, crossings, antenna, gatesim, placement, power,
-grid, parasitics, corners, macros, routing, ir, constrained and exceptions pass. The project's own checks on r10:
+grid, parasitics, corners, macros, routing, ir, rtl, lvs, drc, constrained, exceptions and goals pass. The project's own checks on r10:
 all eight scan chains flush in the shift simulation, no control output is unknown after reset, hold buffers are
 0.40% of the cell area, the outline and the feed points pass.
 
@@ -96,8 +98,8 @@ Open, each listed with its figure in [signoff/pending](signoff/pending):
   on `reg_clk` and `tx_clk` leaf nets that spread over hundreds of microns), and in shift mode 22 of 686 port
   registers over 1.2 ns from `scan_clk`'s mean (worst `u_reg_port.hold_write`, 1.263 ns early). Commit 3df9229
   splits far-spread clock nets (run r11, not finished here); the shift-mode port skew has no change yet.
-* The sdc check: the scan ports' func-mode budgets had no `[[timing.port]]` entry; commit 3df9229 adds them, and
-  the check has not been run again since.
+* The sdc check: in the r10 run the scan ports' func-mode budgets had no `[[timing.port]]` entry. Commit 3df9229
+  adds them, and `signoff run --only sdc` on r10's layout with that configuration then passed (26 of 26 items).
 * Clock targets by the project's check on the extracted layout: `core_clk` skew 1.050 ns against 0.7 and insertion
   delay 4.491 ns against 4.0. The scheduled `rbuf` offsets pass (-1.083 to -1.210 ns against -1.0 planned).
 * Idle power: 25.2% of full load against 15% on the final netlist. Without the tree the synthesized netlist of r05
@@ -106,6 +108,7 @@ Open, each listed with its figure in [signoff/pending](signoff/pending):
   figure each takes is not measured.
 * Mutants: 25 of 30 caught against 26. The five survivors change no port, and the command's proof of that does not
   finish at this size.
+* The record check: `runs/signoff.csv`, which a run with `--record` writes, does not exist yet.
 * The engineering change stage (`make eco`, `flow/eco.tcl`): its edits on the extracted route run, but its route of
   the changed nets stops on registers' reset pins without an access point (DRT-1231) in every pass tried, so finish
   reads the detailed route. The cause inside the router is not found.
