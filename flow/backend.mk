@@ -77,14 +77,15 @@ $(BUILD)/final/$(DESIGN)_%.spef $(BUILD)/final/$(DESIGN)_%.sdc: $(BUILD)/final/$
 
 # Sign-off: the design rebuilt to GDS and its views, then the whole sign-off
 # run and the project's own checks on the final database, side by side. The
-# target fails when either fails.
+# target fails when either fails. SIGNOFF_ARGS=--record writes the run's
+# figures to runs/signoff.csv, which the record check compares later runs to.
 .PHONY: signoff
 signoff: finish views
 	@mkdir -p build/signoff
 	@( $(MAKE) -k --no-print-directory -f flow/checks.mk checks > build/signoff/checks.log 2>&1; echo $$? > build/signoff/checks.rc ) & \
 	checks=$$!; \
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) 2>&1 | tee build/signoff/run.log || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/run.log || status=1; \
 	wait $$checks; \
 	cat build/signoff/checks.log; \
 	test "$$(cat build/signoff/checks.rc)" = 0 || status=1; \

@@ -57,7 +57,7 @@ Rumur (Debian package `rumur`) runs the protocol models.
 | `make route` | scan chains, clock tree, global and detailed routing |
 | `make eco` | the engineering change stage on the extracted detailed route, alone: it is not in the chain to finish, since its route of the changed nets stops on the router (see below) |
 | `make finish views` | fill, final database, netlist, LEF, GDS and picture; SPEF, SDC and Liberty for each corner, one corner a session |
-| `make signoff` | all of the above from the committed files, then the whole `signoff run` and the project's own checks side by side |
+| `make signoff` | all of the above from the committed files, then the whole `signoff run` and the project's own checks side by side; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
 | `make -f flow/checks.mk checks` | the project's own checks on the final database (scan shift simulation, four-state simulation, clock tree, hold buffers, idle power, outline, power feed points) |
 | `make -f flow/checks.mk checks-selftest` | shows every own check failing on its bad input |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
