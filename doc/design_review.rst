@@ -96,8 +96,8 @@ Plan review
      - medium
      - Ungated open-context count with the pass skipped at zero, a pass that enables only ``cg_rx``, and a class
        with rate 0 unshaped with its bucket counted as full.
-     - idle power from the workload's idle window on the final netlist, run r10
-     - open: 25.2% of full load on run r10's final netlist (12.391 against 49.206 mW; the clock network takes 5.3 mW and the registers 7.1 mW in the idle window), against 5.8% on the synthesized netlist of r05 without the tree
+     - idle power from the workload's idle window on the final netlist, runs r10 and r11
+     - open: 25.2% of full load on run r10's final netlist (12.391 against 49.206 mW; the clock network takes 5.3 mW and the registers 7.1 mW in the idle window) and 24.8% on run r11's, against 5.8% on the synthesized netlist of r05 without the tree
    * - 10
      - A class limited to 10% sends a 4 KB PDU, soon holds all eight slots, and DRR then sees no other class, so the
        link runs at 10%.
@@ -232,8 +232,8 @@ in the specification and the RTL.
      - Root gates at the middle of the central band behind a buffered trunk, a drive buffer beside each root gate,
        no leaf gates, the tree builder below the trunk only, and a balancing step that delays early subtrees,
        leaf groups, SRAM pins and port registers.
-     - clock-tree stage and the project's clock check, runs r07 to r10
-     - open: by the project's check on the extracted layout at ss, insertion 4.491 ns against 4.0 and skew 1.050 ns against 0.7 aside from the scheduled offsets (run r10)
+     - clock-tree stage and the project's clock check, runs r07 to r11
+     - open: by the project's check on the extracted layout at ss, insertion 4.491 ns against 4.0 and skew 1.050 ns against 0.7 aside from the scheduled offsets (run r10); 4.727 and 1.335 ns in run r11, whose input-capture delays close timing and widen the clock
    * - 7
      - Global routing of the first placement overflowed at 4,215 gcells, most of them over the macro rows, because
        about 2,500 nets join the read channel to the logic below the south row through three 60 um gaps.
@@ -257,5 +257,5 @@ in the specification and the RTL.
      - high
      - Not fixed. Sizing does not close it (no progress in 500 repair iterations at global route); a capture clock
        later than the mean, within sign-off's port-register window, or a register stage in the RTL would.
-     - route stage, runs r09 and r10
-     - open: sign-off's extraction of run r10 finds -0.442 ns on 17 endpoints, all ``dsp_in_class[0]`` into ``pdu_beats_q``, with the port registers held within 0.1 ns below the mean; commit 3df9229 also delays the capturing registers up to 0.3 ns after the mean at global route (run r11, not finished when this was written)
+     - route stage, runs r09 to r11
+     - fixed at sign-off in run r11: with the capturing registers delayed up to 0.3 ns after the mean at global route, setup meets in both modes at every corner (worst +0.051 ns); run r10, without those delays, missed by 0.442 ns on 17 ``dsp_in_class[0]`` paths. The delays count in the ``core_clk`` skew, which misses its target (finding 6 above)

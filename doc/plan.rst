@@ -970,14 +970,19 @@ The clock-tree stage builds the structure below; the tree builder fills in the t
 * A ``clkbuf_16`` beside the ``rx_clk``, ``tx_clk`` and ``reg_clk`` muxes drives each of those trees: run r09's
   ``reg_clk`` mux drove its tree's root alone, with 0.95 ns of slew there at the slow corner.
 * The tree builder builds one tree for each net below the trunk: each root gate's buffered output, the ungated net,
-  and the ``rx_clk``, ``tx_clk`` and ``reg_clk`` buffered mux outputs. Left to build the trunk too, it added two levels at the
+  and the ``rx_clk``, ``tx_clk`` and ``reg_clk`` buffered mux outputs.
+* Each clock net whose sinks span more than 300 um gets a ``clkbuf_8`` for each 150 um square of its sinks: the
+  tree builder's leaf nets of the link and register clocks spread over hundreds of microns, and run r10 had 168
+  clock pins over sign-off's 150 ps of slew at the typical corner. Left to build the trunk too, it added two levels at the
   middle of the band and delay buffers in every subtree (4.88 ns of insertion delay and 0.91 ns of skew, run r08).
 * The subtrees then end at different latencies, and a balancing step adds delay where a clock arrives early, never
   where it arrives late: a subtree whose latest sink is well before the domain's latest gets delay buffers ahead
   of its drive buffer, then the register pins of each leaf net that arrive more than 0.55 ns before the latest get
   a buffer of their own, and each early SRAM clock pin one beside it. A pin in the skew schedule is held at its
   offset instead, and takes no part in the latest arrival or the mean. Last, the port registers of each domain that
-  arrive more than 0.1 ns before its mean get delay, since the port budgets count from the mean.
+  arrive more than 0.1 ns before its mean get delay, since the port budgets count from the mean. At global route,
+  the registers of input paths that still miss setup are delayed up to 0.3 ns after the mean, within sign-off's
+  window for port registers.
 * The estimates that the balancing step reads put whole subtrees up to 0.4 ns early or late against the
   extraction (run r09: the scheduler's subtree 0.42 ns later, ``dsp_out``'s 0.21 ns earlier). The engineering
   change stage (``flow/eco.tcl``) is written to mend that after the detailed route: it sizes up the drivers of

@@ -122,3 +122,10 @@ r10 reads the ``rbuf`` port 1 pins 1.083 to 1.210 ns before the mean of the othe
 at most 1.5), and the domain's skew aside from them 1.050 ns with its latest sink at 4.491 ns, both over the
 targets; the balancing step reads estimated wires, and the stage meant to balance again on the extracted route
 cannot route its changes yet (see the run record of r10).
+
+Run r11 delays the registers of the failing ``dsp_in_class`` input paths up to 0.3 ns after the mean at global
+route. Those delays are not scheduled offsets, since the specification schedules offsets only for SRAM and loop
+paths, so they count in the domain's skew: the project's check reads 1.335 ns of ``core_clk`` skew and 4.727 ns
+of insertion delay on r11, with its latest sink one of those registers, while setup and hold meet at sign-off. The
+``rbuf`` offsets measure -1.117 to -1.151 ns there, the ``rbuf`` reads have +1.355 ns and the ``ctx`` writes
++0.937 ns on the flow's extraction.

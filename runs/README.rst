@@ -109,15 +109,15 @@ estimate. r01, r02 and r04 ran flow scripts ahead of their first commit, on the 
      - 0
      - 0 router violations, 0 antenna; DRC and LVS in the record
      - 666,253 routed
-   * - r11, clock nets split, shift hold at global route
-     - 3df9229
-     - detailed route, running when r10 was recorded
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+   * - r11, clock nets split, input captures delayed, shift hold at global route
+     - 3df9229 from the tree, 488ca90 from finish
+     - GDS and views, then the whole sign-off run with --record
+     - +0.051 routed, sign-off's extraction
+     - 0
+     - +0.025 func and shift, sign-off's extraction
+     - 0
+     - 0 router violations, 0 antenna; DRC and LVS in the record
+     - 670,539 routed
 
 Records: `r01 and r02 <r01_synthesis.rst>`_, `r03 and r05 <r03_place.rst>`_, `r04 <r04_backend_trial.rst>`_,
-`r06 and r07 <r06_edge_rows.rst>`_, `r08 and r09 <r08_frozen_netlist.rst>`_, `r10 <r10_skew_schedule.rst>`_.
+`r06 and r07 <r06_edge_rows.rst>`_, `r08 and r09 <r08_frozen_netlist.rst>`_, `r10 <r10_skew_schedule.rst>`_, `r11 <r11_moves_before_route.rst>`_.
