@@ -300,7 +300,8 @@ the register phase pass on both and check the outcome without showing the fault.
 bit of a pointer alike, so a pointer jump that arrives bit by bit is not simulated. The fourth review then worked
 cases through the rewritten reset section of the plan and the ports document alone, with no access to the RTL,
 and found fourteen. Each was then checked against the RTL. Where the RTL behaves well, the documents now state
-what it does. Two faults are in the RTL and are open, because a fix restarts the layout from synthesis.
+what it does. Two faults are in the RTL. The power-up fault (case 1) is fixed in the RTL, and the layout must be
+rebuilt from synthesis to carry the fix. The other stays open, because its fix would also restart the layout.
 
 .. list-table::
    :header-rows: 1
@@ -318,11 +319,13 @@ what it does. Two faults are in the RTL and are open, because a fix restarts the
        for the other forever. The four-state simulation passes only because an ``if`` on an unknown value takes its
        else branch.
      - high
-     - Not fixed. Clearing these flops and their synchronizers while both domains of the crossing are in reset
-       would fix it.
-     - ``make -f flow/checks.mk powerup``, 200 random power-up draws
-     - open: 10 of 200 draws never finish a flush (9 register port, 1 transmit FIFO); with the flops started at 0
-       all 200 pass
+     - Each flush acknowledge (both sides of each FIFO, core side of the register handshake) is held at 0 while its
+       own reset and the far domain's synchronized reset, brought in through a ``sync_bit``, are both asserted.
+       The pending flags then raise the requests and the ordinary flush clears pointers and toggles. The plan's
+       Power-up section gives the reasons and a minimum reset overlap of 80 ns.
+     - ``make -f flow/checks.mk powerup``, 200 random power-up draws, and 1000 with ``--draws 1000``
+     - closed in the RTL, where 200 of 200 and 1000 of 1000 draws finish their flushes (10 of 200 failed
+       before). The layout predates the fix.
    * - 2
      - A stale 0 of the acknowledge toggle ends the register flush while the core's 1 is still crossing, and the
        first access is acknowledged before the core carries it out.

@@ -525,6 +525,11 @@ no entry or access from before the reset is seen after it. The figures below are
 windows section. Each allows every synchronizer two cycles more than its two stages and phase, and edges are
 counted on the named clock from the change of the reset port.
 
+At power-up, assert all four resets, start the four clocks and keep all four resets asserted together for at
+least 80 ns of running clocks before you release any of them. The flush handshakes start from random states and
+are cleared only while both sides of each crossing are in reset, and 80 ns is five cycles of ``rx_clk`` and
+``tx_clk``. The resets can then be released in any order, and the block is ready once ``STATUS.ready`` is 1.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 86

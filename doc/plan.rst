@@ -586,7 +586,8 @@ Where a reset must also clear logic in another domain (the far side of a FIFO or
 does so by a flush. A flush is a four-phase handshake between a flush request from the reset side and a flush
 acknowledge from the far side, each through a ``sync_bit``. Each side of a FIFO has its own request and acknowledge,
 so either side can start a flush, and both can at once. Requests, acknowledges, FIFO pointers and register toggles
-have no reset, so a reset never withdraws a raised request or ends a flush that the far side still holds.
+have no reset, so a reset never withdraws a raised request or ends a flush that the far side still holds. Only an
+overlap of the resets of both sides clears the acknowledges (see Power-up).
 
 A FIFO side is in flush while its own reset is pending, while its own request or acknowledge is 1, and while it sees
 the far side's request or acknowledge at 1. In flush it moves no data and shows neither data nor space. It stops in
@@ -661,6 +662,51 @@ after the flush therefore toggles from 0 against an acknowledge toggle of 0. The
 synchronizers and its acknowledge toggle run on the free-running core clock and have no reset, so a core reset
 during the handshake neither ends it nor leaves a stale toggle behind. The port loads its address and data holding
 registers only when it takes an access, never in reset or flush.
+
+Power-up
+~~~~~~~~
+
+At power-up the flops without reset start at random values. Both acknowledges of a FIFO can start at 1 with a
+pointer not zero, or the core side's flush acknowledge at 1 with the request toggle at 1. Each acknowledge then
+waits for pointers or toggles that only the far side's flush would clear, and that flush cannot start while the
+acknowledge reads 1. Every acknowledge (both sides of each FIFO and the core side of the register handshake) is
+therefore held at 0 while its own reset and the far domain's reset are both asserted. The far reset is the output
+of that domain's ``reset_sync``, brought in through a ``sync_bit``. The register port side has no acknowledge and
+gets no clear. A cleared acknowledge stays at 0 until it sees a request, so during the overlap the pending flags
+raise both requests, each side clears its pointer on seeing the far request, and after release the two flushes
+end together as a merged flush. You power the block up by asserting all four resets, starting the four clocks,
+releasing the resets in any order and waiting for ``STATUS.ready``.
+
+An acknowledge is cleared at the second or third edge of its own clock after the far reset asserts, or the fifth
+with the allowance, and only while its own ``reset_sync`` output is low, which lasts to the second edge after its
+reset port rises. The resets of both sides of a crossing must therefore be asserted together, with the clocks
+running, for five cycles of the clearing side's clock. That is 80 ns for the ``rx_clk`` and ``tx_clk`` sides and
+67 ns for the core sides, so all four resets must overlap for at least 80 ns of running clocks. One cleared
+acknowledge already ends the wait, because the far side then raises its request and the ordinary flush follows.
+
+Requests, pointers and toggles are not cleared. They reach a known state through the handshake during the
+overlap, and clearing them on a stale view of the far reset could move a write pointer back after the far side
+has left its flush. The clear acts only when the local reset is asserted while the far reset, as last seen through
+its synchronizer, is also asserted. A reset of one side alone, more than five of its own cycles after the far reset
+has risen, behaves exactly as the steps above. The remaining cases are safe for the following reasons.
+
+* When a short reset of one side ends before the far synchronizer sees it, only the short side clears its
+  acknowledge. The far side keeps its own acknowledge and state, and the short side, which leaves reset with its
+  pending flag set, runs the ordinary flush against it.
+* When a short reset of one side falls inside a long reset of the other, the long side's pending flag holds its
+  request at 1 for as long as its reset lasts. The short side's acknowledge is withdrawn while the long side is still
+  in flush, and it rises again from that request at the first edge after the clear ends, so the long side's flush
+  goes on and the two flushes merge.
+* When the local reset asserts just after the far side's release, before the local synchronizer has seen the
+  release, a far side that still holds its request waits as above. A far side that has already dropped its request
+  only waits for the acknowledge to fall, and the clear brings that fall forward. The local pointer is then zero,
+  because it was cleared while the far request was seen and the local side moved no data since. The local side is
+  in reset, so it raises its own request once the clear ends, and the far side stops and clears its pointer as in
+  step 2. Because the clear also delays the local request, the far side can move data for up to five local cycles
+  longer than the windows below give for a reset of the local side alone, and the flush drops what it wrote.
+
+No acknowledge is therefore withdrawn while the far side waits on it without its own flush going on, and a pointer
+is still cleared only while the far side is in flush.
 
 Reset windows
 ~~~~~~~~~~~~~

@@ -40,8 +40,8 @@ check-outline:
 check-power-sources:
 	python3 scripts/power_sources.py $(BUILD)/final/$(DESIGN).def --check signoff/herat_sar.toml
 
-# Random power-up of the flush handshakes, 200 draws. It fails on the RTL as
-# built (a listed miss): some power-up states never finish a flush.
+# Random power-up of the flush handshakes, 200 draws, every one of which must
+# finish its flushes and reach STATUS.ready
 powerup:
 	python3 scripts/powerup_sim.py
 

@@ -39,6 +39,8 @@ module cdc_fifo #(
     logic        write_request_synced;
     logic        write_acknowledge_synced;
     logic        write_zero;
+    logic        read_reset_synced_n;
+    logic        write_both_reset;
     logic        write_clear;
     logic        write_enable;
     logic [INDEX:0] write_next;
@@ -54,6 +56,8 @@ module cdc_fifo #(
     logic        read_request_synced;
     logic        read_acknowledge_synced;
     logic        read_zero;
+    logic        write_reset_synced_n;
+    logic        read_both_reset;
     logic        read_clear;
     logic        read_enable;
     logic [INDEX:0] read_count;
@@ -105,11 +109,27 @@ module cdc_fifo #(
         .q         (read_acknowledge_synced)
     );
 
+    // Bring each side's reset to the other side
+    sync_bit u_read_reset_sync (
+        .clk       (write_clk),
+        .scan_mode (scan_mode),
+        .d         (read_rst_n),
+        .q         (read_reset_synced_n)
+    );
+
+    sync_bit u_write_reset_sync (
+        .clk       (read_clk),
+        .scan_mode (scan_mode),
+        .d         (write_rst_n),
+        .q         (write_reset_synced_n)
+    );
+
     // Flush handshake, write side
     // A reset leaves a flush pending. The request rises only once the far acknowledge reads 0, so that an
     // acknowledge of an earlier flush is never taken for this one. It falls once the far side acknowledges
     // and both pointers read zero here. The request, the acknowledge and the pointers have no reset, so a
-    // second reset never withdraws a raised request or ends a flush that the far side still holds.
+    // second reset never withdraws a raised request or ends a flush that the far side still holds. Only an
+    // overlap of both resets clears the acknowledges.
     always_ff @(posedge write_clk or negedge write_rst_n) begin
         if (!write_rst_n) begin
             write_pending <= 1'b1;
@@ -131,8 +151,17 @@ module cdc_fifo #(
     end
 
     // Acknowledge a read-side flush until both pointers read zero here
+    // The acknowledge is held at 0 while both sides are in reset, because at power-up both acknowledges can start
+    // at 1 and each would wait for the other forever. The pending flags then raise both requests, and the flush
+    // clears the pointers. A reset of this side alone leaves the acknowledge to the handshake.
+    assign write_both_reset = ~write_rst_n & ~read_reset_synced_n;
+
     always_ff @(posedge write_clk) begin
-        write_acknowledge <= read_request_synced | (write_acknowledge & ~write_zero);
+        if (write_both_reset) begin
+            write_acknowledge <= 1'b0;
+        end else begin
+            write_acknowledge <= read_request_synced | (write_acknowledge & ~write_zero);
+        end
     end
 
     assign write_flush = write_pending | write_request | write_acknowledge |
@@ -199,9 +228,15 @@ module cdc_fifo #(
         end
     end
 
-    // Acknowledge a write-side flush until both pointers read zero here
+    // Acknowledge a write-side flush until both pointers read zero here, held at 0 while both sides are in reset
+    assign read_both_reset = ~read_rst_n & ~write_reset_synced_n;
+
     always_ff @(posedge read_clk) begin
-        read_acknowledge <= write_request_synced | (read_acknowledge & ~read_zero);
+        if (read_both_reset) begin
+            read_acknowledge <= 1'b0;
+        end else begin
+            read_acknowledge <= write_request_synced | (read_acknowledge & ~read_zero);
+        end
     end
 
     assign read_flush = read_pending | read_request | read_acknowledge |

@@ -404,6 +404,7 @@ module herat_sar #(
         .clk_reg                (clk_reg),
         .clk_count              (clk_count),
         .core_rst_n             (core_rst_n),
+        .port_rst_n             (reg_rst_n),
         .scan_mode              (scan_mode),
         .request_toggle         (request_toggle),
         .hold_write             (hold_write),

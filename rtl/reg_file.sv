@@ -7,6 +7,7 @@ module reg_file #(
     input  logic                               clk_reg,
     input  logic                               clk_count,
     input  logic                               core_rst_n,
+    input  logic                               port_rst_n,
     input  logic                               scan_mode,
 
     input  logic                               request_toggle,
@@ -52,6 +53,8 @@ module reg_file #(
 
     logic                   request_synced;
     logic                   port_request_synced;
+    logic                   port_reset_synced_n;
+    logic                   both_reset;
     logic                   flush;
     logic                   busy;
     logic                   access;
@@ -83,14 +86,28 @@ module reg_file #(
         .q         (port_request_synced)
     );
 
+    sync_bit u_port_reset_sync (
+        .clk       (core_clk_free),
+        .scan_mode (scan_mode),
+        .d         (port_rst_n),
+        .q         (port_reset_synced_n)
+    );
+
     // Acknowledge a port-side flush
     // While it acknowledges, the core side copies the request toggle and serves nothing. The acknowledge
     // has no reset, so that a core reset cannot end a flush that the port side still holds. The port side
     // clears its toggle before it drops the request, but the two cross on separate synchronizers, so the
-    // acknowledge lasts until the copied toggle reads zero.
+    // acknowledge lasts until the copied toggle reads zero. It is held at 0 while the port and the core are both
+    // in reset, because at power-up it can start at 1 with the request toggle at 1 and then never fall.
+    assign both_reset = ~core_rst_n & ~port_reset_synced_n;
+
     always_ff @(posedge core_clk_free) begin
-        core_flush_acknowledge <= port_request_synced |
-                                  (core_flush_acknowledge & (request_synced | acknowledge_toggle));
+        if (both_reset) begin
+            core_flush_acknowledge <= 1'b0;
+        end else begin
+            core_flush_acknowledge <= port_request_synced |
+                                      (core_flush_acknowledge & (request_synced | acknowledge_toggle));
+        end
     end
 
     assign flush = port_request_synced | core_flush_acknowledge;

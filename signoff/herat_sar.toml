@@ -96,6 +96,12 @@ reason = "Gray FIFO pointers, register handshake toggles and flush handshakes, e
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core_reset_sync.stage_second", "u_rx_reset_sync.stage_second", "u_tx_reset_sync.stage_second",
+        "u_reg_reset_sync.stage_second"]
+reason = "released domain resets, each through a two-stage synchronizer into the far side of its FIFO or register handshake, where they hold the flush acknowledges at 0 while both sides are in reset"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_rx_core.core_ready"]
 reason = "the core's registered ready level, through a two-stage synchronizer into rx_clk in the receive port"
 

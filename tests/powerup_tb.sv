@@ -35,6 +35,8 @@
         `POWER_UP_SYNC(fifo.u_write_acknowledge_sync) \
         `POWER_UP_SYNC(fifo.u_read_request_sync) \
         `POWER_UP_SYNC(fifo.u_read_acknowledge_sync) \
+        `POWER_UP_SYNC(fifo.u_read_reset_sync) \
+        `POWER_UP_SYNC(fifo.u_write_reset_sync) \
         `POWER_UP_POINTER_SYNC(fifo, 0) \
         `POWER_UP_POINTER_SYNC(fifo, 1) \
         `POWER_UP_POINTER_SYNC(fifo, 2) \
@@ -719,6 +721,7 @@ module powerup_tb;
         `POWER_UP(dut.u_reg_file.acknowledge_toggle)
         `POWER_UP_SYNC(dut.u_reg_file.u_request_sync)
         `POWER_UP_SYNC(dut.u_reg_file.u_port_request_sync)
+        `POWER_UP_SYNC(dut.u_reg_file.u_port_reset_sync)
         `POWER_UP_SYNC(dut.u_rx_port.u_core_ready_sync)
         if (zero_power_up) begin
             $display("powerup_tb: %0d handshake flops start at 0", flops);

@@ -56,7 +56,7 @@ Rumur (Debian package `rumur`) runs the protocol models.
 | `make signoff` | all of the above from the committed files, then the whole `signoff run` and the project's own checks side by side; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
 | `make -f flow/checks.mk checks` | the project's own checks on the final database (scan shift simulation, four-state simulation, clock tree, hold buffers, idle power, outline, power feed points) |
 | `make -f flow/checks.mk checks-selftest` | shows every own check failing on its bad input |
-| `make -f flow/checks.mk powerup` | 200 random power-up draws of the flush handshakes (fails today, see Closed and open) |
+| `make -f flow/checks.mk powerup` | 200 random power-up draws of the flush handshakes |
 | `make proofs` | Yosys proofs that chosen mutants change no output |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
 | `python3 model/test_model.py` | the reference model's self-test |
@@ -113,9 +113,9 @@ Open, each in [signoff/pending](signoff/pending) with its figure, or named here:
 * The engineering change stage (`make eco`) is not in the chain to GDS: its route of the changed nets stopped on
   registers' reset pins without an access point (DRT-1231) in runs r09 and r10, and its clock tuning was written
   for r11's tree. Its rework for r12's tree and the router stop is not landed.
-* The flush handshakes have no reset: `make -f flow/checks.mk powerup` finds 10 of 200 random power-up states that
-  never finish a flush (9 in the register port, 1 in the transmit FIFO). A torn FIFO entry or register read at an
-  asynchronous reset assertion is possible too (fourth review, cases 1 and 7). Both need RTL changes.
+* A torn FIFO entry or register read at an asynchronous reset assertion is possible (fourth review, case 7). It
+  needs an RTL change. The power-up hang of the flush handshakes (case 1) is fixed in the RTL, and
+  `make -f flow/checks.mk powerup` passes 200 of 200 draws; no layout has that RTL yet.
 * The bench's jitter moves every bit of a pointer alike, so a pointer jump that crosses bit by bit is not simulated,
   and three scratch mutations of the flush terms were caught by no run.
 
