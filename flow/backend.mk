@@ -48,19 +48,16 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/route/$(DESIGN)_global.odb $(SRAM_LIBS) $
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/route/detail_route.log
 
-# Engineering change on the extracted detailed route: clock tuning, slew,
-# capacitance, setup and hold in both modes, and the changed nets routed.
-# Not yet part of the chain to finish: in run r10 its detailed route of the
-# changed nets stopped on registers' reset pins without an access point
-# (DRT-1231). `make eco` runs it alone.
-$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_TCL) flow/balance.tcl flow/modes.tcl flow/macro_paths.tcl flow/extract.tcl flow/eco.tcl signoff/skew_schedule.csv constraints/func.sdc constraints/shift.sdc FORCE
+# Engineering change on the extracted detailed route: slew, capacitance,
+# setup and hold in both modes, and the changed nets routed again
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_TCL) flow/modes.tcl flow/macro_paths.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(content_stamp)
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
 
 # Fill, final database, netlist, LEF, GDS and picture
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_TCL) flow/finish.tcl constraints/func.sdc FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_TCL) flow/finish.tcl constraints/func.sdc FORCE
 	$(content_stamp)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256

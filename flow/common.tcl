@@ -85,7 +85,13 @@ proc set_parasitics {} {
     global signal_layers clock_layers platform_dir
     source $platform_dir/setRC.tcl
     set_wire_rc -signal -layers {met2 met3}
-    set_wire_rc -clock -layers {met3 met4}
+
+    # Estimate clock wire as met2 and met3. On run r11's route the tree's own
+    # nets ran 94% on met3 and met4 and the leaf nets 96% on met1 and met2,
+    # at about equal length. With met3 and met4 values the leaves' resistance
+    # was several times too low, and on run r12 the leaves of cg_buf's
+    # largest region arrived 0.3 ns later extracted than the balancing saw.
+    set_wire_rc -clock -layers {met2 met3}
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 

@@ -112,62 +112,38 @@ foreach gate $root_gates {
     lappend drive_buffers [add_drive_buffer $gate GCLK [string map {. _} [$gate getName]]_buffer]
 }
 
-# Give each subtree's SRAM clock pins a net and a buffer of their own beside
-# the gate. With the SRAMs on the registers' net, the tree builder built them a
-# tree apart and put one more level (0.4 ns) above the registers' tree.
+# Give each SRAM clock pin a feed buffer beside its gate, driving the wire to
+# a buffer beside the pin. On run r12 one clkbuf_16 beside cg_buf drove the
+# wires to all six rbuf port 0 pins, up to 1,500 um away, and their buffers
+# saw 1.34 ns of slew at ss. One wire for each feed keeps each far end within
+# the slew limit, and the pin's arrival comes from the balancing below. A pin
+# with an early offset in the skew schedule is built alike, since two buffers
+# and the wire arrive ahead of the registers' four to six levels. On run r12
+# that pin's own buffer beside the gate left 0.8 ns of slew at the pin.
 set macro_buffers {}
 set pin_buffers {}
 foreach gate $root_gates {
-    set name [string map {. _} [$gate getName]]
-    set registers_net [$block findNet ${name}_buffer_net]
+    set registers_net [$block findNet [string map {. _} [$gate getName]]_buffer_net]
     set macro_pins [lmap iterm [$registers_net getITerms] {
         expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}
     }]
-    if {$macro_pins eq ""} {
-        continue
-    }
-    set macro_net [odb::dbNet_create $block ${name}_macro_net]
-    foreach iterm $macro_pins {
-        $iterm disconnect
-        $iterm connect $macro_net
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${name}_macro_buffer]
-    [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
-    [$buffer findITerm X] connect $macro_net
     set box [$gate getBBox]
-    lower_left $buffer [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] - $::row_height}]
-    lappend macro_buffers $buffer
-
-    # Drive each SRAM clock pin from a buffer of its own beside the pin. A pin
-    # with an early offset in the skew schedule gets its buffer beside the
-    # gate instead, driving the wire to the pin alone, so that it arrives
-    # ahead of the registers.
+    set row 1
     foreach iterm $macro_pins {
-        set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        set early 0
-        dict for {pattern offset} $schedule {
-            if {[string match $pattern $pin_name] && $offset < 0} {
-                set early 1
-            }
-        }
-        if {$early} {
-            set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] \
-                [string map {. _ / _} $pin_name]_buffer]
-            set pin_net [odb::dbNet_create $block [string map {. _ / _} $pin_name]_net]
-            $iterm disconnect
-            $iterm connect $pin_net
-            [$pin_buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
-            [$pin_buffer findITerm X] connect $pin_net
-            lower_left $pin_buffer [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] - (2 + [llength $pin_buffers]) * $::row_height}]
-            lappend pin_buffers $pin_buffer
-            continue
-        }
-        set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] \
-            [string map {. _ / _} $pin_name]_buffer]
-        set pin_net [odb::dbNet_create $block [string map {. _ / _} $pin_name]_net]
+        set pin_name [string map {. _ / _} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set feed_net [odb::dbNet_create $block ${pin_name}_feed_net]
+        set feed [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${pin_name}_feed]
+        [$feed findITerm A] connect [[$gate findITerm GCLK] getNet]
+        [$feed findITerm X] connect $feed_net
+        lower_left $feed [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] - $row * $::row_height}]
+        lappend macro_buffers $feed
+        incr row
+
+        set pin_net [odb::dbNet_create $block ${pin_name}_net]
+        set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${pin_name}_buffer]
         $iterm disconnect
         $iterm connect $pin_net
-        [$pin_buffer findITerm A] connect $macro_net
+        [$pin_buffer findITerm A] connect $feed_net
         [$pin_buffer findITerm X] connect $pin_net
         set pin_box [$iterm getBBox]
         lower_left $pin_buffer [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]
@@ -356,6 +332,17 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_connect
 
+# Split the leaf nets whose registers spread over several squares. On run
+# r12's extracted route 151 clock pins missed sign-off's 150 ps at tt, most
+# of them on reg_clk, tx_clk and rx_clk leaf nets and on core_clk region nets
+# by the edges, each spanning two to five 150 um squares. The balancing below
+# sees the added level.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+split_long_clock_nets {core_clk rx_clk tx_clk reg_clk} 300 150
+detailed_placement
+global_connect
+
 # Balance the subtrees: a subtree whose latest sink is more than a quarter of
 # the skew target earlier than the domain's latest gets delay at its root, and
 # each SRAM clock pin outside the window gets delay beside it. Clock pins in
@@ -368,6 +355,30 @@ balance_clock core_clk [concat [lrange $drive_buffers 1 end] $region_buffers [li
 dict for {clock roots} $domain_roots {
     balance_clock $clock $roots 0.55 $schedule
 }
+
+# Delay the smaller domains as a whole towards core_clk. In shift mode
+# scan_clk clocks all four through their muxes, and sign-off holds every port
+# register within 1.2 ns of the mean: on run r12, reg_clk's and tx_clk's
+# trees, about 1.4 and 1.6 ns shorter than core_clk's, left 30 of 357 port
+# registers outside by up to 0.046 ns. A delay after the mux moves the whole
+# domain, so its skew and its own port budgets stay as they were.
+set ::balance_prefix domain_delay
+set core_mean [mean_of [dict values [clock_sink_latencies core_clk]]]
+foreach buffer $domain_buffers {
+    set clock [string map {_mux_buffer ""} [$buffer getName]]
+    if {$clock eq [$buffer getName]} {
+        continue
+    }
+    for {set step 0} {$step < 8} {incr step} {
+        set mean [mean_of [dict values [clock_sink_latencies $clock]]]
+        if {$mean >= $core_mean - 0.8} {
+            break
+        }
+        delay_pin [$buffer findITerm A] sky130_fd_sc_hd__clkbuf_2
+    }
+    puts [format "cts: %s mean arrival %.3f ns against core_clk's %.3f ns" $clock $mean $core_mean]
+}
+set ::balance_prefix clock_balance
 detailed_placement
 global_connect
 

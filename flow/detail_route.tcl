@@ -5,9 +5,9 @@ source flow/backend.tcl
 source flow/macro_paths.tcl
 source flow/extract.tcl
 
-# Detailed routing is most of the run: it takes eight threads, pinned, so
+# Detailed routing is most of the run: it takes twelve threads, pinned, so
 # that a rerun repeats exactly
-set_thread_count 8
+set_thread_count 12
 
 # Count port delays from the mean register arrival of the built tree
 set ::clock_tree_built 1

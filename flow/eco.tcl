@@ -1,23 +1,12 @@
 # Herat-SAR engineering change on the routed database
-#
-# The detailed route is timed on extracted parasitics, as sign-off times
-# it, and what the estimates before it missed is mended here: slew and
-# capacitance, setup and hold at both corners. Only new and changed cells
-# move, and only the nets whose pins changed are routed again.
 
 source flow/common.tcl
 source flow/backend.tcl
 source flow/macro_paths.tcl
 source flow/extract.tcl
-source flow/balance.tcl
 source flow/modes.tcl
 
-# The clock procedures read the extracted parasitics that this stage reads,
-# not placement estimates
-set ::balance_estimate none
-
-# Eight threads, pinned, as the detailed route has
-set_thread_count 8
+set_thread_count 12
 
 set ::clock_tree_built 1
 load_stage route
@@ -28,8 +17,7 @@ set eco_dir $build_dir/eco
 file mkdir $eco_dir
 set block [ord::get_db_block]
 
-# Each instance's master and place, and each net's pins, to find what the
-# repair changed
+# Record each instance's master and place, and each net's pins
 proc layout_state {} {
     set instances [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -46,182 +34,128 @@ proc layout_state {} {
     return [list $instances $nets]
 }
 
+# Report the slew, capacitance and fanout checks: the violators of each and
+# the worst pin
+proc report_electrical {file} {
+    tee -quiet -variable violators {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3}
+    tee -quiet -variable worst {report_check_types -max_slew -max_capacitance -max_fanout -digits 3}
+    set counts [dict create "max slew" 0 "max capacitance" 0 "max fanout" 0]
+    set check ""
+    foreach line [split $violators "\n"] {
+        if {[dict exists $counts [string trim $line]]} {
+            set check [string trim $line]
+        } elseif {$check ne "" && [string match "*(VIOLATED)" $line]} {
+            dict incr counts $check
+        }
+    }
+    set out [open $file w]
+    dict for {check count} $counts {
+        puts $out [format "%-16s %6d violators" $check $count]
+    }
+    puts $out $worst
+    close $out
+    set in [open $file]
+    puts [read $in]
+    close $in
+}
+
+# Report clock pins over a slew at the slow corner, and the slowest
+proc report_clock_pin_slew {limit} {
+    set count 0
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || ![string is double $slew]} {
+            continue
+        }
+        if {$slew > $limit} {
+            incr count
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts [format "eco: %d clock pins over %.2f ns of slew, slowest %.3f ns at %s" $count $limit $worst $worst_pin]
+    return $count
+}
+
 # The detailed route stage extracted both corners after saving
 set route_spef $build_dir/route/$design
 read_corner_spefs $route_spef
 progress "read the detailed route's parasitics"
 
-lassign [layout_state] instances_before nets_before
-global_route -start_incremental
-
-# Tune the clock on the extracted tree. The estimates before the route put
-# some subtrees up to 0.4 ns early or late against the extraction (run r09:
-# the scheduler's subtree 0.42 ns later, dsp_out's 0.21 ns earlier), so the
-# subtree delays that the tree step added are taken off the latest subtree
-# while it stays the latest, and the balancing of the tree step runs again
-# on extracted delays, with the skew schedule's offsets.
-set schedule [read_skew_schedule signoff/skew_schedule.csv]
-set roots {}
-foreach inst [$block getInsts] {
-    if {[string match *_u_gate_buffer [$inst getName]] || [$inst getName] eq "core_clk_ungated_buffer"} {
-        lappend roots $inst
-    }
-}
-if {[llength $roots] != 7} {
-    error "eco: found [llength $roots] subtree roots of core_clk, not seven"
-}
-
-# The subtree delay buffers between a root's gate and the root
-proc subtree_delays {root} {
-    set found {}
-    set net [[$root findITerm A] getNet]
-    while {1} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
+# Estimate from placement the nets whose pins changed since the route, where
+# the extraction read again no longer fits
+proc estimate_changed_nets {nets_before} {
+    est::set_parasitics_src placement
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
         }
-        if {$driver eq "" || ![string match clock_balance_* [$driver getName]]} {
-            return $found
-        }
-        lappend found $driver
-        set net [[$driver findITerm A] getNet]
-    }
-}
-
-# Take a buffer out: its loads move to its input net
-proc remove_clock_buffer {inst} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    puts "eco: took [$inst getName] out of the clock tree"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
-
-# Clock slew. Sign-off holds every clock pin to 150 ps at the typical
-# corner, and run r09 had 143 over, up to 467 ps, which the estimates before
-# the route had not shown. The driver of each clock net with a sink slower
-# than 0.2 ns at the slow corner, where slews run about half as long again,
-# is sized up one step, before the tuning below measures the tree.
-set clock_buffers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set_case_analysis 0 [get_ports scan_en]
-set slow_drivers [dict create]
-set slow_pins 0
-foreach pin [all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && [string is double $slew] && $slew > 0.2} {
-        incr slow_pins
-        foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                dict set slow_drivers [[$iterm getInst] getName] 1
+        set name [$net getName]
+        set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+            set sta_net [sta::find_net $name]
+            if {$sta_net ne "NULL"} {
+                est::estimate_parasitic_net $sta_net
+                incr count
             }
         }
     }
-}
-set upsized 0
-set largest {}
-foreach name [dict keys $slow_drivers] {
-    set inst [$block findInst $name]
-    set index [lsearch $clock_buffers [[$inst getMaster] getName]]
-    if {$index >= 0 && $index < [llength $clock_buffers] - 1} {
-        $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$index + 1}]]]
-        incr upsized
-    } else {
-        lappend largest $name
-    }
-}
-puts "eco: $slow_pins clock pins over 0.2 ns of slew, on [dict size $slow_drivers] nets; $upsized drivers sized up"
-
-# A net whose driver is the largest buffer already has slow sinks because
-# its wire is long: in the trial on run r09 these were the leaf nets of
-# reg_clk and tx_clk, whose registers lie apart. Its slow sinks get a
-# clkbuf_8 for each 150 um square that they lie in, at their centre.
-set ::balance_prefix clock_split
-set split 0
-foreach name $largest {
-    set net [[[$block findInst $name] findITerm X] getNet]
-    set squares [dict create]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set slew [get_property $pin slew_max]
-        if {$slew eq "" || ![string is double $slew] || $slew <= 0.2} {
-            continue
-        }
-        set box [$iterm getBBox]
-        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-        set key [expr {int($x / 150)}],[expr {int($y / 150)}]
-        dict lappend squares $key [get_full_name $pin]
-    }
-    dict for {key pins} $squares {
-        delay_pins $pins sky130_fd_sc_hd__clkbuf_8
-        incr split
-    }
-    puts "eco: $name drives slow sinks in [dict size $squares] squares"
-}
-puts "eco: $split buffers put in beside slow clock sinks"
-
-set ::balance_prefix clock_tune
-set root_names [lmap root $roots {$root getName}]
-for {set step 0} {$step < 6} {incr step} {
-    set latencies [clock_sink_latencies core_clk]
-    set free [free_latencies $latencies [scheduled_pins $latencies $schedule]]
-    set highest [dict create]
-    dict for {pin arrival} $free {
-        set root [clock_subtree_root $pin $root_names]
-        if {![dict exists $highest $root] || [dict get $highest $root] < $arrival} {
-            dict set highest $root $arrival
-        }
-    }
-    set ranked [lsort -real -decreasing -stride 2 -index 1 $highest]
-    lassign $ranked latest_root latest_arrival next_root next_arrival
-    puts [format "eco: latest subtree %s at %.3f ns, next %s at %.3f ns" $latest_root $latest_arrival $next_root $next_arrival]
-    set delays [subtree_delays [$block findInst $latest_root]]
-    if {![llength $delays] || $latest_arrival - $next_arrival < 0.1} {
-        break
-    }
-    remove_clock_buffer [lindex $delays 0]
-}
-unset_case_analysis [get_ports scan_en]
-balance_clock core_clk $roots 0.45 $schedule
-foreach clock {core_clk rx_clk tx_clk reg_clk} {
-    balance_port_registers $clock 0.1 $schedule
+    puts "eco: $count changed nets estimated from placement"
 }
 
-puts "eco: [delay_input_captures core_clk 0.3 3 clock_tune_skew] delay buffers at input captures of core_clk"
-progress "tuned the clock tree"
-
-# Slew and capacitance, with a little to spare, then setup at the slow
-# corner and hold at both
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -max_iterations 200 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
-progress "repaired on the extracted parasitics"
-
-# Hold in shift mode. The tester clocks every domain from scan_clk, so the
-# crossings' flops and the ports get hold checks that the functional mode
-# leaves out: run r09 missed hold there by up to 0.175 ns on flops and
-# 0.085 ns on outputs, at the fast corner.
+# Report the route as it stands, in both modes
+report_slack_table $eco_dir/slack_before.txt
+report_electrical $eco_dir/electrical_before.txt
+report_clock_pin_slew 0.2
 use_mode shift
 read_corner_spefs $route_spef
 report_slack_table $eco_dir/slack_shift_before.txt
-repair_timing -hold -hold_margin 0.03 -verbose
+report_electrical $eco_dir/electrical_shift_before.txt
+use_mode func
+read_corner_spefs $route_spef
+progress "reported the route before the change"
+
+lassign [layout_state] instances_before nets_before
+
+# Estimate the nets that the change makes or edits from placement, and keep
+# the extraction for the rest. Without a source the repairs timed new nets
+# without wire: in a trial on run r12's route, setup fell from +0.417 ns to
+# -0.375 ns once the change was routed and extracted.
+est::set_parasitics_src placement
+global_route -start_incremental
+
+# The clock tree is left as the tree stage built it. A trial on run r12's
+# route that split slow clock loads and balanced again on extracted delays
+# here moved core_clk's registers from 2.90 to 4.05 ns to 3.90 to 4.90 ns,
+# since balancing only adds delay, and left hold at ff 0.044 ns short. The
+# tree's misses are fixed in the tree stage.
+
+# Repair slew and capacitance with a little to spare, then setup at the slow
+# corner and hold at both. The hold margin covers the detours of the changed
+# nets' new route.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -max_iterations 200 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+progress "repaired on the extracted parasitics"
+
+# Repair hold in shift mode. The tester clocks every domain from scan_clk,
+# so the crossings' flops and the ports get hold checks that the functional
+# mode leaves out.
+use_mode shift
+read_corner_spefs $route_spef
+estimate_changed_nets $nets_before
+repair_timing -hold -hold_margin 0.05 -verbose
 progress "repaired hold in shift mode"
 use_mode func
 read_corner_spefs $route_spef
+estimate_changed_nets $nets_before
 
-# Legalize the new and resized cells only: every cell that the repair left
-# as it was is locked meanwhile
+# Legalize the new and resized cells only, with every other cell locked
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -233,20 +167,6 @@ foreach inst [$block getInsts] {
     }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
-# Keep a site free on each side of every new and resized cell. Placed
-# against a routed register, a new buffer left it without a usable access
-# point for one pin, and the router stopped (DRT-1231), in two trials on
-# run r09.
-set moving {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]} {
-        lappend moving [$inst getName]
-    }
-}
-if {[llength $moving]} {
-    set_placement_padding -instances [get_cells $moving] -left 1 -right 1
-}
 if {[catch {detailed_placement} message]} {
     puts "eco: detailed placement stopped: $::errorInfo"
     error "eco: detailed placement stopped: $message"
@@ -257,7 +177,7 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Route again every net whose pins changed, were added or moved
+# Take the wires off every net whose pins changed, were added or moved
 lassign [layout_state] instances_after nets_after
 set moved {}
 dict for {name state} $instances_after {
@@ -280,30 +200,116 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {$touched && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    } elseif {$touched} {
+    if {$touched} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
         incr rerouted
     }
 }
 puts "eco: [dict size $moved] cells new, resized or moved; $rerouted nets to route again"
+
+# Gcell lines strictly inside the span from low to high
+proc lines_inside {lines low high} {
+    set inside {}
+    set index [lsearch -sorted -integer -bisect $lines $low]
+    foreach line [lrange $lines [expr {$index + 1}] end] {
+        if {$line >= $high} {
+            break
+        }
+        lappend inside $line
+    }
+    return $inside
+}
+
+# Whether a net's wire has a square end (a point with its own extension)
+# on a gcell line over one of the net's pins
+proc cut_on_own_pin {net grid_x grid_y} {
+    set crossings {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        foreach x [lines_inside $grid_x [$box xMin] [$box xMax]] {
+            lappend crossings x $x [$box yMin] [$box yMax]
+        }
+        foreach y [lines_inside $grid_y [$box yMin] [$box yMax]] {
+            lappend crossings y $y [$box xMin] [$box xMax]
+        }
+    }
+    if {![llength $crossings]} {
+        return 0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op != $odb::dbWireDecoder_POINT_EXT} {
+            continue
+        }
+        lassign [$decoder getPoint] x y
+        foreach {axis line low high} $crossings {
+            if {($axis eq "x" && $x == $line && $y >= $low && $y <= $high)
+                    || ($axis eq "y" && $y == $line && $x >= $low && $x <= $high)} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Route again every kept net whose wire ends cut on a gcell line over one of
+# its own pins. A router worker takes each pin that a cut wire end touches
+# inside its box and looks for that pin's access points inside the box only.
+# The RESET_B bar of an sdfrbp_2 in R0 or MX runs 55 nm past a gcell line
+# wherever the cell starts 10.12 um before one (77 registers on run r12), and
+# every access point of the pin lies before the line. A reset wire cut on the
+# line over that bar stops the route in the worker beyond it (DRT-1231), on a
+# net that the change never touched.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set cut_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [cut_on_own_pin $net $grid_x $grid_y]} {
+        odb::dbWire_destroy [$net getWire]
+        lappend cut_nets [$net getName]
+    }
+}
+puts "eco: [llength $cut_nets] kept nets cut on a gcell line over their own pins, to route again: [lrange $cut_nets 0 9]"
 global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion.rpt
 
-# Find pin access for every cell once, here, and route with it. Left to
-# the router, which finds pin access again among the wires already routed,
-# it stopped on registers' reset pins without an access point (DRT-1231) in
-# two trials on run r09 and in the first pass of run r10.
-pin_access
-detailed_route -no_pin_access -output_drc $eco_dir/drc.rpt -verbose 1
+# Route the change. When a pin has no access point the router stops
+# (DRT-1231): the wires of that pin's net are taken off and the route runs
+# again, up to four times.
+proc route_change {drc_file} {
+    set block [ord::get_db_block]
+    for {set attempt 0} {$attempt < 5} {incr attempt} {
+        if {![catch {tee -variable messages [list detailed_route -output_drc $drc_file -verbose 1]} message]} {
+            return
+        }
+        set pins [lsort -unique [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $messages]]
+        set nets {}
+        foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $messages] {
+            set iterm [$block findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+                odb::dbWire_destroy [[$iterm getNet] getWire]
+                lappend nets [[$iterm getNet] getName]
+            }
+        }
+        if {![llength $nets]} {
+            error "eco: the detailed route stopped: $message"
+        }
+        puts "eco: no access point on a pin of [join $nets {, }]: their wires are taken off and the route runs again"
+    }
+    error "eco: the detailed route stopped on pins without an access point five times"
+}
+
+route_change $eco_dir/drc.rpt
 progress "routed the change"
 
 # Repair the antennas that the new wires show, and route again
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
-    pin_access
-    detailed_route -no_pin_access -output_drc $eco_dir/drc.rpt -verbose 1
+    route_change $eco_dir/drc.rpt
     incr rounds
 }
 check_antennas -report_file $eco_dir/antennas.txt
@@ -321,13 +327,15 @@ progress "wrote $eco_dir/$design.odb"
 extract_corners $eco_dir/$design
 read_corner_spefs $eco_dir/$design
 report_slack_table $eco_dir/slack.txt
+report_electrical $eco_dir/electrical.txt
+report_clock_pin_slew 0.2
 report_macro_paths $eco_dir/macro_paths.txt
 report_clock_arrivals $eco_dir/clock_arrivals.txt
 report_hold_buffers $eco_dir/hold_buffers.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/electrical.txt
 report_design_area
 use_mode shift
 read_corner_spefs $eco_dir/$design
 report_slack_table $eco_dir/slack_shift.txt
+report_electrical $eco_dir/electrical_shift.txt
 
 progress "timed the change"

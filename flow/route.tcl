@@ -7,9 +7,9 @@ source flow/congestion.tcl
 source flow/balance.tcl
 source flow/modes.tcl
 
-# Eight threads, pinned, as the detailed route has, so that a rerun repeats
+# Twelve threads, pinned, as the detailed route has, so that a rerun repeats
 # exactly
-set_thread_count 8
+set_thread_count 12
 
 # Count port delays from the mean register arrival of the built tree
 set ::clock_tree_built 1
