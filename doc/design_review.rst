@@ -5,8 +5,9 @@ The plan was reviewed before design work against the specification alone, by wor
 Each fault below was shown with a failing case and fixed in *Herat-SAR design plan*. A second review of the changed
 architecture found five more cases, listed in the second table, and a third review, of the root gates added for
 idle power and of the registered DSP ports, found thirteen, listed in the third. A fourth review, of the rewritten
-flush handshake, found fourteen, listed in the fourth. The status column gives the state of the covering test or
-run.
+flush handshake, found fourteen, listed in the fourth. A fifth review, of the power-up clear of the flush
+acknowledges, found no high-severity fault, and its findings are listed in the fifth. The status column gives the
+state of the covering test or run.
 
 Plan review
 -----------
@@ -417,6 +418,116 @@ rebuilt from synthesis to carry the fix. The other stays open, because its fix w
      - low
      - ``STATUS.ready`` rises at the 515th ``core_clk`` edge after ``rst_core_n`` rises, or the 516th.
      - ``make -f flow/checks.mk powerup``, which waits for it
+     - documents corrected
+
+Fifth review
+------------
+
+The power-up clear, which holds each flush acknowledge at 0 while its own reset and the far domain's reset are both
+asserted, was reviewed apart from its design, from the requirements and the changed plan alone. The cases below were
+worked through the plan and run on scratch Icarus benches, which are not in the repository. The plan's Power-up,
+Reset windows and Scan sections and the integration notes' Scan section were then corrected, and the power-up test
+took a reset overlap and a release order, so that the short overlap is a test in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 16 8
+
+   * - #
+     - finding
+     - severity
+     - fix or argument
+     - covered by
+     - status
+   * - 1
+     - Power-up with all four resets asserted together for 80 ns or more, in every release order: every handshake
+       leaves its flush. Without the clear the old hang comes back.
+     - none
+     - None needed.
+     - ``make -f flow/checks.mk powerup``, 200 draws in a random order, and ``powerup-overlap``, 80 ns with
+       ``rst_core_n`` released first and last, 100 draws each
+     - passes, 200 of 200, 100 of 100 and 100 of 100
+   * - 2
+     - Shorter overlaps. The FIFOs recovered from overlaps of 2 to 80 ns and from gaps of up to 30 ns between one
+       side's release and the other's assertion, but 2 to 7 of 12 stuck at a 40 ns gap and 12 of 12 at 60 ns.
+       With ``rst_core_n`` released first the register handshake hung in 12 of 12 at 5 ns or less, 7 of 12 at
+       10 ns, 4 of 12 at 15 ns and none from 20 ns, and with the port released first it recovered even after a
+       60 ns gap. A stuck register handshake shows as a ``reg_ack`` that never rises, but a stuck FIFO leaves
+       ``STATUS.ready`` rising as usual.
+     - low
+     - The 80 ns rule stays. The plan states it as a sufficient bound, gives the overlap actually needed and says
+       that ``STATUS.ready`` does not show a stuck FIFO.
+     - ``scripts/powerup_sim.py --overlap-ns 5 --order core_first``, 200 draws, as the bad input of
+       ``powerup-overlap``. Gaps: none in the repository, the review's scratch bench only.
+     - fails as it must, 3 of 200 draws stuck in the register handshake. With ``--order far_first`` 200 of 200
+       pass. The bench draws the start state at random, so few draws start in the state that hangs
+   * - 3
+     - A reset of one side alone behaves as before the clear.
+     - none
+     - None needed. The clear acts only while the far reset is also seen asserted.
+     - ``+test=resets`` of the top-level testbench; the review's 60 random one-side resets each way, scratch bench
+     - holds, scoreboard clean in the review's runs
+   * - 4
+     - A short reset inside a long one of the far side: the flushes merge.
+     - none
+     - None needed.
+     - none in the repository; the review's scratch bench
+     - holds
+   * - 5
+     - A local reset just after the far release holds, but the plan's reason was wrong. The local request rises at
+       the same edge with or without the clear, so the far side does not move data for longer. In the clear window
+       the receive side wrote at most one beat after the core reset fell, against three with a core reset alone.
+       The acknowledge rises again from the far request that it still sees.
+     - low
+     - The plan's case is rewritten. Rising again is harmless, because the far side cannot drop its request before
+       the clear ends.
+     - none in the repository for a reset that asserts in mid-traffic; ``powerup-overlap`` releases one side first
+       and passes through the clear window that follows, but carries no traffic in it; the review's scratch bench
+     - documents corrected
+   * - 6
+     - The register handshake holds with the overlap rule, but its request toggle cannot be cleared during the
+       overlap, because the port clears it only while it sees the core acknowledge at 1. It is cleared after
+       release.
+     - low
+     - The plan says that pointers and toggles reach a known state after release.
+     - ``make -f flow/checks.mk powerup`` and ``powerup-overlap``
+     - documents corrected; passes
+   * - 7
+     - In scan mode the ``reset_sync`` outputs are held released and the clear is off, and after scan every flop
+       holds an arbitrary value, as at power-up. A reset of one domain alone after scan can leave the hang. The
+       plan did not say how to leave scan mode.
+     - low
+     - The plan's Scan section and the integration notes' Scan section require the power-up sequence after scan:
+       the four resets asserted together for at least 80 ns with the functional clocks running.
+     - none that leaves scan mode; ``powerup-overlap`` starts the overlap from a fresh random state of the
+       handshake flops, as after scan
+     - documents corrected
+   * - 8
+     - A write or an access in the first cycle after the flush is handled.
+     - none
+     - None needed.
+     - ``make -f flow/checks.mk powerup``, which offers the ``rx_`` header from release and holds a register access
+       through the flush
+     - passes
+   * - 9
+     - The asynchronous assertion of the local reset reaches the acknowledge's next-state logic through the clear.
+       In a FIFO this is contained. In the register handshake the core's flush and acknowledge toggle can go
+       metastable for one cycle if the port's request reads 0 at that moment.
+     - low
+     - Harmless, because the flush later copies the request toggle. The plan now states both cases.
+     - none: RTL simulation has no metastability
+     - documents corrected; not simulated
+   * - 10
+     - Plan statements. The acknowledge is cleared at the third edge, two to three cycles after the far
+       assertion, not at the second. Pointers and toggles are not certain to be cleared within the overlap. Five
+       cycles of overlap are enough but not needed, and only the core's pairs count. The start of a reset of one
+       side alone was timed from an ambiguous point. The reset windows cover one-side resets only. The core
+       acknowledge's lack of a reset was stated without the clear.
+     - low
+     - Each statement is corrected. The 80 ns rule stays as a sufficient bound with its source, a one-side reset
+       is timed from the far ``reset_sync`` output, two far clock edges after the port, and the power-up flush
+       ends are given as measured.
+     - ``make -f flow/checks.mk powerup`` and ``powerup-overlap`` for the flush ends
      - documents corrected
 
 Found during design

@@ -223,6 +223,12 @@ setup with 15.071 ns to spare at ss_100C_1v60 and shift hold with 0.031 ns at ff
 cycle, with ``scan_en`` at 0, is not a signed-off mode, so neither SDC times it. In functional mode tie
 ``scan_mode`` and ``scan_en`` to 0. The flow writes the chain order to ``build/herat_sar/scan/chains.json``.
 
+Scan leaves every flip-flop at an arbitrary value, the flush handshakes between the clock domains included, and
+in scan mode the reset synchronizers are held released, so nothing clears them. To return to functional mode, set
+``scan_mode`` and ``scan_en`` to 0, and then, with the four functional clocks running, hold all four resets asserted
+together for at least 80 ns, release them and wait for ``STATUS.ready``, as at power-on. A reset of one
+domain alone after scan can leave a handshake waiting forever.
+
 Supplies
 --------
 

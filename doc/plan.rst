@@ -660,8 +660,10 @@ before its acknowledge falls. The port compares the toggles of its first access 
 after it sees that fall, and by then a toggle change delayed by the whole allowance has arrived. The first access
 after the flush therefore toggles from 0 against an acknowledge toggle of 0. The core side's flush acknowledge, its
 synchronizers and its acknowledge toggle run on the free-running core clock and have no reset, so a core reset
-during the handshake neither ends it nor leaves a stale toggle behind. The port loads its address and data holding
-registers only when it takes an access, never in reset or flush.
+alone during the handshake neither ends it nor leaves a stale toggle behind. While the register port is in reset
+as well, the clear described under Power-up holds the acknowledge at 0, and the port's pending flag starts a new
+flush after release. The port loads its address and data holding registers only when it takes an access, never in
+reset or flush.
 
 Power-up
 ~~~~~~~~
@@ -672,23 +674,35 @@ waits for pointers or toggles that only the far side's flush would clear, and th
 acknowledge reads 1. Every acknowledge (both sides of each FIFO and the core side of the register handshake) is
 therefore held at 0 while its own reset and the far domain's reset are both asserted. The far reset is the output
 of that domain's ``reset_sync``, brought in through a ``sync_bit``. The register port side has no acknowledge and
-gets no clear. A cleared acknowledge stays at 0 until it sees a request, so during the overlap the pending flags
-raise both requests, each side clears its pointer on seeing the far request, and after release the two flushes
-end together as a merged flush. You power the block up by asserting all four resets, starting the four clocks,
-releasing the resets in any order and waiting for ``STATUS.ready``.
+gets no clear. Once a cleared acknowledge has crossed, the pending flag of the far side raises its request. A FIFO
+side clears its pointer when it sees the far request, which can happen during the overlap but is certain only
+after release, because the clear, two crossings and the request take up to about 16 edges. The register port
+clears its request toggle only while it sees the core acknowledge at 1, which the clear holds at 0, so the toggle
+is cleared only after release. After release the two flushes of a FIFO end together as a merged flush, and the
+register handshake ends as an ordinary flush.
 
-An acknowledge is cleared at the second or third edge of its own clock after the far reset asserts, or the fifth
-with the allowance, and only while its own ``reset_sync`` output is low, which lasts to the second edge after its
-reset port rises. The resets of both sides of a crossing must therefore be asserted together, with the clocks
-running, for five cycles of the clearing side's clock. That is 80 ns for the ``rx_clk`` and ``tx_clk`` sides and
-67 ns for the core sides, so all four resets must overlap for at least 80 ns of running clocks. One cleared
-acknowledge already ends the wait, because the far side then raises its request and the ordinary flush follows.
+You power the block up by asserting all four resets, starting the four clocks, holding the resets asserted
+together for at least 80 ns of running clocks, releasing them in any order and waiting for ``STATUS.ready``. Note
+that ``STATUS.ready`` shows only the core's initialisation. A register handshake left stuck by too short an overlap
+shows as a ``reg_ack`` that never rises, but a stuck FIFO gives no sign except that it passes no data.
 
-Requests, pointers and toggles are not cleared. They reach a known state through the handshake during the
-overlap, and clearing them on a stale view of the far reset could move a write pointer back after the far side
-has left its flush. The clear acts only when the local reset is asserted while the far reset, as last seen through
-its synchronizer, is also asserted. A reset of one side alone, more than five of its own cycles after the far reset
-has risen, behaves exactly as the steps above. The remaining cases are safe for the following reasons.
+An acknowledge is cleared at the third edge of its own clock after the far reset asserts, two to three cycles
+later, or up to five cycles with the allowance. It is cleared only while its own ``reset_sync`` output is low,
+which lasts to the second edge after its reset port rises. Five cycles are 80 ns of ``rx_clk`` or ``tx_clk`` and
+67 ns of ``core_clk``, which gives the 80 ns rule. It is a sufficient bound with margin, not the overlap that is
+needed. Only the pairs of the core with ``rx_clk``, ``tx_clk`` and ``reg_clk`` share a crossing, and in simulation
+with shorter overlaps only the register handshake hung, when ``rst_core_n`` was released first after an overlap of
+15 ns or less (see *Herat-SAR design review*, Fifth review). The overlap needed is about one to three core cycles,
+and only for the register crossing with the core released first. One cleared acknowledge already ends the wait,
+because the far side then raises its request and the ordinary flush follows.
+
+Requests, pointers and toggles are not cleared. They reach a known state through the flush after release, and
+clearing them on a stale view of the far reset could move a write pointer back after the far side has left its
+flush. The clear acts only when the local reset is asserted while the far reset, as last seen through its
+synchronizer, is also asserted. A reset of one side alone behaves exactly as the steps above when it asserts more
+than five of its own cycles after the far ``reset_sync`` output has risen. Counted from the far reset port, add the
+two edges of the far clock that its ``reset_sync`` takes, which is 80 ns for the register crossing. The remaining
+cases are safe for the following reasons.
 
 * When a short reset of one side ends before the far synchronizer sees it, only the short side clears its
   acknowledge. The far side keeps its own acknowledge and state, and the short side, which leaves reset with its
@@ -700,13 +714,21 @@ has risen, behaves exactly as the steps above. The remaining cases are safe for 
 * When the local reset asserts just after the far side's release, before the local synchronizer has seen the
   release, a far side that still holds its request waits as above. A far side that has already dropped its request
   only waits for the acknowledge to fall, and the clear brings that fall forward. The local pointer is then zero,
-  because it was cleared while the far request was seen and the local side moved no data since. The local side is
-  in reset, so it raises its own request once the clear ends, and the far side stops and clears its pointer as in
-  step 2. Because the clear also delays the local request, the far side can move data for up to five local cycles
-  longer than the windows below give for a reset of the local side alone, and the flush drops what it wrote.
+  because it was cleared while the far request was seen and the local side moved no data since. The request logic
+  does not depend on the clear, so the local request rises at the same edge as without it, and the far side stops
+  and clears its pointer as in step 2, within the windows below for a reset of the local side alone. Once the clear
+  ends, the acknowledge rises again if the local side still sees the far request. This is harmless, because the
+  far side cannot drop its request before the clear ends.
 
 No acknowledge is therefore withdrawn while the far side waits on it without its own flush going on, and a pointer
 is still cleared only while the far side is in flush.
+
+The local reset asserts asynchronously, and the clear carries that assertion into the next-state logic of the
+acknowledge. In a FIFO the result is contained. The pending flag is set at the same instant and holds the side in
+flush, the next edge forces the acknowledge to 0, and the far side reads it through a synchronizer. In the register
+handshake, if the core side sees the port's request at 0 at that moment, its flush and its acknowledge toggle can
+go metastable for one cycle. This is harmless, because the flush later copies the request toggle into the
+acknowledge toggle. No simulation covers this case.
 
 Reset windows
 ~~~~~~~~~~~~~
@@ -800,6 +822,31 @@ of its reset port, this gives the figures below, which *Herat-SAR ports and regi
    * - ``reg_clk`` cycles from the core carrying out an access to ``reg_ack``
      - 2 to 5
      - 2 to 3
+
+These windows are for a reset of one side alone. After overlapping resets each acknowledge is held at 0 until its
+side has seen the far release, so the flushes end later. The power-up simulation gives the ends below, as the
+longest time over its draws from the last release to the end of each flush. They are measured, not derived.
+
+.. list-table:: End of the power-up flushes after the last release, RTL simulation
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - run
+     - receive FIFO
+     - transmit FIFO
+     - register handshake
+   * - ``make -f flow/checks.mk powerup``, 200 draws, resets held for eight ``reg_clk`` cycles, random order
+     - 151.3 ns
+     - 153.0 ns
+     - 348.8 ns
+   * - ``make -f flow/checks.mk powerup-overlap``, 80 ns overlap, ``rst_core_n`` first, 100 draws
+     - 146.3 ns
+     - 145.6 ns
+     - 358.3 ns
+   * - the same, ``rst_core_n`` last, 100 draws
+     - 149.6 ns
+     - 149.1 ns
+     - 359.9 ns
 
 After ``rst_core_n`` rises the core sweeps the 512 contexts to IDLE, one per cycle, and rebuilds the free list
 meanwhile. The sweep starts at the first edge after release (the third after the rise) and ends at the 512th
@@ -1399,6 +1446,12 @@ Every flip-flop is a scan flop. There are eight chains: six in ``core_clk``, one
 ``tx_clk`` and ``reg_clk`` with a lockup latch between the two parts. No chain crosses another domain, and no chain
 ends on a synchronizer's first stage. Root and leaf clock gates pass the clock while ``scan_en`` is 1. The RTL has
 the scan ports with ``scan_out`` tied to 0, and the flow stitches the chains.
+
+In scan mode every ``reset_sync`` output is held released, so the clear of the flush acknowledges is off, and
+after scan every flip-flop holds an arbitrary value, as at power-up. A reset of one domain alone after scan can
+therefore leave a flush handshake waiting forever. To leave scan mode, set ``scan_mode`` and ``scan_en`` to 0 and
+then run the power-up sequence: with the four functional clocks running, hold all four resets asserted together
+for at least 80 ns, release them and wait for ``STATUS.ready``.
 
 Reference model
 ---------------

@@ -12,7 +12,7 @@ CHECK_CHAINS = $(BUILD)/scan/chains.json
 
 CHECK_SELFTESTS := four_state_sim scan_shift_sim check_clock_tree check_hold_buffers check_idle_power check_outline power_sources check_views powerup_sim
 
-.PHONY: powerup checks check-four-state check-scan check-clock check-hold check-idle-power check-outline check-power-sources checks-selftest
+.PHONY: powerup powerup-overlap checks check-four-state check-scan check-clock check-hold check-idle-power check-outline check-power-sources checks-selftest
 
 checks: check-four-state check-scan check-clock check-hold check-idle-power check-outline check-power-sources proofs
 
@@ -44,6 +44,12 @@ check-power-sources:
 # finish its flushes and reach STATUS.ready
 powerup:
 	python3 scripts/powerup_sim.py
+
+# The same at the minimum reset overlap of 80 ns, with rst_core_n released
+# before the other three and after them, 100 draws each
+powerup-overlap:
+	CHECK_RUN=core_first python3 scripts/powerup_sim.py --draws 100 --overlap-ns 80 --order core_first
+	CHECK_RUN=far_first python3 scripts/powerup_sim.py --draws 100 --overlap-ns 80 --order far_first --seed 101
 
 include flow/proofs.mk
 

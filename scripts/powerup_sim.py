@@ -17,6 +17,9 @@ BENCH = ROOT / "tests" / "powerup_tb.sv"
 HANDSHAKES = {"register": 1, "receive_fifo": 2, "transmit_fifo": 4}
 TITLES = {"register": "register handshake", "receive_fifo": "receive FIFO", "transmit_fifo": "transmit FIFO"}
 
+# Release orders of the bench
+ORDERS = {"core_first": "core first", "far_first": "far sides first", "random": "in a random order"}
+
 # A draw simulates about 9 us and takes well under a second
 DRAW_TIMEOUT = 60
 
@@ -111,9 +114,19 @@ def simulate(arguments):
     stick = sum(HANDSHAKES[name] for name in arguments.stick or [])
     if stick:
         options.append(f"+stick={stick}")
+    if arguments.overlap_ns is not None:
+        options.append(f"+overlap_ns={arguments.overlap_ns}")
+    if arguments.order:
+        options.append(f"+order={arguments.order}")
     start_value = "0" if arguments.reset_handshakes else "random values"
     say(CHECK, f"running {count(arguments.draws, 'power-up')} from seed {arguments.seed}, "
                f"handshake flops at {start_value}")
+    if arguments.overlap_ns is None and not arguments.order:
+        say(CHECK, "resets held together for eight reg_clk cycles, released in a random order")
+    else:
+        overlap = 320.0 if arguments.overlap_ns is None else arguments.overlap_ns
+        say(CHECK, f"resets held together for {overlap:g} ns of running clocks, released "
+                   f"{ORDERS[arguments.order or 'random']}")
 
     # Run the draws one at a time, keeping the logs of failed ones
     shutil.rmtree(folder / "draws", ignore_errors=True)
@@ -171,11 +184,18 @@ def body():
     parser.add_argument("--reset-handshakes", action="store_true",
                         help="start the handshake flops at 0 instead of random values")
     parser.add_argument("--stick", nargs="+", choices=list(HANDSHAKES), help="hold these handshakes in flush")
+    parser.add_argument("--overlap-ns", type=float,
+                        help="time in ns for which all four resets are held together once every clock runs "
+                             "(default eight reg_clk cycles)")
+    parser.add_argument("--order", choices=list(ORDERS),
+                        help="release rst_core_n before the other three, after them, or at random (default random)")
     parser.add_argument("--work", help="scratch folder in place of the checks' own")
     parser.add_argument("--selftest", action="store_true", help="hold every handshake stuck and expect the failure")
     arguments = parser.parse_args()
     if arguments.draws < 1:
         raise CannotRun("--draws must be 1 or more")
+    if arguments.overlap_ns is not None and arguments.overlap_ns < 0.0:
+        raise CannotRun("--overlap-ns must be 0 or more")
     if arguments.selftest:
         command = ["--draws", "2", "--reset-handshakes", "--stick", *HANDSHAKES]
         if arguments.work:

@@ -703,13 +703,9 @@ module powerup_tb;
 
     realtime release_time;
 
-    initial begin
-        // Draw the power-up state, the clock phases and the traffic
-        void'($value$plusargs("seed=%d", seed));
-        zero_power_up = $test$plusargs("zero");
-        void'($value$plusargs("stick=%d", stick));
-        $display("powerup_tb: seed %0d", seed);
-
+    // Give every handshake flop without a reset its power-up value
+    task automatic draw_handshakes();
+        flops = 0;
         `POWER_UP_FIFO(dut.u_rx_fifo.u_fifo)
         `POWER_UP_FIFO(dut.u_tx_fifo.u_fifo)
         `POWER_UP_POINTER_SYNC(dut.u_tx_fifo.u_fifo, 4)
@@ -723,6 +719,114 @@ module powerup_tb;
         `POWER_UP_SYNC(dut.u_reg_file.u_port_request_sync)
         `POWER_UP_SYNC(dut.u_reg_file.u_port_reset_sync)
         `POWER_UP_SYNC(dut.u_rx_port.u_core_ready_sync)
+    endtask
+
+    // Reset overlap and release order
+    // The overlap counts from the start of the last clock to the first release. Without either plusarg the
+    // resets are held for eight reg_clk cycles from the start of the draw and released in a random order.
+    realtime overlap = -1.0;
+    string order = "";
+
+    task automatic release_in_order();
+        realtime clocks_running;
+        realtime core_offset;
+        realtime rx_offset;
+        realtime tx_offset;
+        realtime reg_offset;
+        realtime earliest;
+
+        if (overlap < 0.0) begin
+            overlap = 8.0 * REG_PERIOD;
+        end
+        if (order == "") begin
+            order = "random";
+        end
+
+        // Draw the releases apart within one reg_clk cycle, the first at offset 0
+        core_offset = draw_time(REG_PERIOD);
+        rx_offset = draw_time(REG_PERIOD);
+        tx_offset = draw_time(REG_PERIOD);
+        reg_offset = draw_time(REG_PERIOD);
+        if (order == "core_first") begin
+            rx_offset += 0.01;
+            tx_offset += 0.01;
+            reg_offset += 0.01;
+            core_offset = 0.0;
+        end else begin
+            earliest = rx_offset;
+            if (tx_offset < earliest) begin
+                earliest = tx_offset;
+            end
+            if (reg_offset < earliest) begin
+                earliest = reg_offset;
+            end
+            if (order == "random" && core_offset < earliest) begin
+                earliest = core_offset;
+            end
+            rx_offset -= earliest;
+            tx_offset -= earliest;
+            reg_offset -= earliest;
+            core_offset -= earliest;
+            if (order == "far_first") begin
+                core_offset = rx_offset;
+                if (tx_offset > core_offset) begin
+                    core_offset = tx_offset;
+                end
+                if (reg_offset > core_offset) begin
+                    core_offset = reg_offset;
+                end
+                core_offset += 0.01 + draw_time(REG_PERIOD);
+            end
+        end
+
+        // Wait until every clock runs, then hold the resets together for the overlap
+        clocks_running = core_phase;
+        if (rx_phase > clocks_running) begin
+            clocks_running = rx_phase;
+        end
+        if (tx_phase > clocks_running) begin
+            clocks_running = tx_phase;
+        end
+        if (reg_phase > clocks_running) begin
+            clocks_running = reg_phase;
+        end
+
+        // Draw the handshake flops again just after the last clock starts. The overlap then begins from an
+        // arbitrary state, as after scan, and not from one that the earlier edges have already cleared.
+        #(clocks_running + 0.001 - $realtime);
+        draw_handshakes();
+        #(overlap);
+        $display("powerup_tb: resets held together for %0.3f ns of running clocks, released %s", overlap, order);
+        $display("powerup_tb: rst_core_n %0.3f, rst_rx_n %0.3f, rst_tx_n %0.3f, rst_reg_n %0.3f ns after the first",
+                 core_offset, rx_offset, tx_offset, reg_offset);
+
+        fork
+            #(rx_offset) rst_rx_n = 1'b1;
+            #(tx_offset) rst_tx_n = 1'b1;
+            #(reg_offset) rst_reg_n = 1'b1;
+            begin
+                #(core_offset);
+                rst_core_n = 1'b1;
+                core_released = 1'b1;
+                core_release_time = $realtime;
+            end
+        join
+    endtask
+
+    initial begin
+        // Draw the power-up state, the clock phases and the traffic
+        void'($value$plusargs("seed=%d", seed));
+        zero_power_up = $test$plusargs("zero");
+        void'($value$plusargs("stick=%d", stick));
+        void'($value$plusargs("overlap_ns=%f", overlap));
+        void'($value$plusargs("order=%s", order));
+        if (order != "" && order != "core_first" && order != "far_first" && order != "random") begin
+            $display("powerup_tb: unknown release order %s", order);
+            $finish;
+        end
+        $display("powerup_tb: seed %0d", seed);
+
+        draw_handshakes();
         if (zero_power_up) begin
             $display("powerup_tb: %0d handshake flops start at 0", flops);
         end else begin
@@ -785,18 +889,22 @@ module powerup_tb;
         rst_reg_n = 1'b0;
 
         // Release them apart after eight reg_clk cycles, off the clock edges
-        #(8.0 * REG_PERIOD);
-        fork
-            #(draw_time(REG_PERIOD)) rst_reg_n = 1'b1;
-            #(draw_time(REG_PERIOD)) rst_rx_n = 1'b1;
-            #(draw_time(REG_PERIOD)) rst_tx_n = 1'b1;
-            begin
-                #(draw_time(REG_PERIOD));
-                rst_core_n = 1'b1;
-                core_released = 1'b1;
-                core_release_time = $realtime;
-            end
-        join
+        if (overlap < 0.0 && order == "") begin
+            #(8.0 * REG_PERIOD);
+            fork
+                #(draw_time(REG_PERIOD)) rst_reg_n = 1'b1;
+                #(draw_time(REG_PERIOD)) rst_rx_n = 1'b1;
+                #(draw_time(REG_PERIOD)) rst_tx_n = 1'b1;
+                begin
+                    #(draw_time(REG_PERIOD));
+                    rst_core_n = 1'b1;
+                    core_released = 1'b1;
+                    core_release_time = $realtime;
+                end
+            join
+        end else begin
+            release_in_order();
+        end
         release_time = $realtime;
         $display("powerup_tb: resets released by %0.3f ns, rst_core_n at %0.3f ns", release_time, core_release_time);
 

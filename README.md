@@ -57,6 +57,7 @@ Rumur (Debian package `rumur`) runs the protocol models.
 | `make -f flow/checks.mk checks` | the project's own checks on the final database (scan shift simulation, four-state simulation, clock tree, hold buffers, idle power, outline, power feed points) |
 | `make -f flow/checks.mk checks-selftest` | shows every own check failing on its bad input |
 | `make -f flow/checks.mk powerup` | 200 random power-up draws of the flush handshakes |
+| `make -f flow/checks.mk powerup-overlap` | power-up draws at the minimum reset overlap of 80 ns, the core released first and last |
 | `make proofs` | Yosys proofs that chosen mutants change no output |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
 | `python3 model/test_model.py` | the reference model's self-test |
