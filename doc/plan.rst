@@ -1394,11 +1394,12 @@ corner with the wire it drives.
 * A ``clkbuf_16`` beside the ``core_clk`` mux drives the trunk, 1,060 um of wire up the south row's middle gap to the
   middle of the central band. The ``core_clk`` root gates stand there in rows of four, with the buffer of the ungated
   registers, so every subtree starts at the same time.
-* A ``clkbuf_16`` beside each root gate drives its registers. The SRAM clock pins of a subtree are driven apart: a
-  ``clkbuf_16`` beside the gate drives a buffer beside each pin. On the registers' net, the tree builder gave the
-  SRAMs a tree of their own and put one more level, 0.4 ns, above the registers' tree (run r11).
-* An SRAM clock pin with an early offset in the skew schedule gets its own ``clkbuf_16`` beside the gate, which drives
-  the wire to the pin alone.
+* A ``clkbuf_16`` beside each root gate drives its registers. The SRAM clock pins of a subtree are driven apart:
+  each pin has a ``clkbuf_16`` feed beside the gate, which drives the wire to a ``clkbuf_16`` beside the pin. On the
+  registers' net, the tree builder gave the SRAMs a tree of their own and put one more level, 0.4 ns, above the
+  registers' tree (run r11). In run r12 one ``clkbuf_16`` beside ``cg_buf`` drove the wires to all six ``rbuf`` port
+  0 pin buffers, up to 1,500 um away, and they saw 1.34 ns of slew at the slow corner.
+* An SRAM clock pin with an offset in the skew schedule is built alike. Its offset is reached by the balancing below.
 * The registers of each subtree are split into regions of at most 900 sinks and 1,200 um, by halving the longer
   side at the median. Each region gets a ``clkbuf_16`` beside the gate, and the tree builder builds a tree from the
   region's centre. The buffer manager's 3,567 registers span most of the band, and their single tree took five
@@ -1407,12 +1408,23 @@ corner with the wire it drives.
 * A ``clkbuf_16`` beside the ``rx_clk``, ``tx_clk`` and ``reg_clk`` muxes drives each of those trees. The ``rx_clk``
   root gate and that domain's ungated registers each get a buffered net of their own, both at the centre of the
   domain's sinks.
+* A leaf net whose registers span more than 300 um (x plus y) gets a ``clkbuf_8`` for each 150 um square that they
+  lie in. In run r12 such leaf nets, mostly of port registers by the edges and of the small domains, gave the 151
+  clock pins over 150 ps at the typical corner.
+* The ``rx_clk``, ``tx_clk`` and ``reg_clk`` trees are delayed as a whole, by ``clkbuf_2`` buffers ahead of their
+  mux buffers, until their mean arrival is within 0.8 ns of ``core_clk``'s. In shift mode ``scan_clk`` clocks all
+  four domains, and the port registers must stand within 1.2 ns of their mean. The delay moves a whole domain, so its
+  skew and its own port budgets are unchanged.
 * The trees then end at different latencies. A region or subtree whose latest sink is more than a quarter of the
   skew target before the domain's latest gets ``clkbuf_2`` delay buffers at its root, which sit behind the root
   gate and stop with it. Each SRAM clock pin that arrives more than 0.55 ns before the latest gets a buffer beside
   it. A pin in the skew schedule is held at its offset instead, and takes no part in the latest arrival or the mean.
   No register gets a delay buffer of its own: run r11 carried 140 such buffers at leaf nets and port registers,
   and each toggled in idle wherever its subtree did.
+
+The tree stage estimates clock wire with met2 and met3 values. Run r11's tree nets ran 94% on met3 and met4 and its
+leaf nets 96% on met1 and met2, at about equal length, so met3 and met4 values made the leaves several times too
+fast, and in run r12 the largest ``cg_buf`` region arrived 0.3 ns later extracted than balanced.
 
 Insertion delay at the slow corner is budgeted against the specification's 4.0 ns for every sink: mux 0.35 ns,
 trunk from the south edge 0.9 ns, root gate 0.55 ns, branch and leaves 1.5 ns, so the nominal sink is near 3.3 ns.
@@ -1434,10 +1446,12 @@ SRAM or loop path, and these rules apply to it.
 * Hold at the fast corner grows with every offset, so hold and the hold-buffer area are checked again after each.
 * Each offset is recorded in the skew schedule with its reason and the worst slack with and without it.
 
-The candidates are an early clock on the ``rbuf`` and ``ctx`` port 1 pins, for the half-period reads, and an early
-clock on the ``ctx`` port 0 pins or a late one on the loop's read-data registers, for the loop. The estimated worst
-read needed none; the routed run r09 missed the ``rbuf`` reads by 0.664 ns, and the ``rbuf`` port 1 pins now have
-an early offset of 1.0 ns (see the skew schedule). The loop met with 0.581 ns to spare and has no offset.
+The candidates are an early clock on the ``rbuf`` and ``ctx`` port 1 pins, for the half-period reads, and a late
+clock on the ``ctx`` port 0 pins, where the loop's write ends, for the loop. The estimated worst read needed none;
+the routed run r09 missed the ``rbuf`` reads by 0.664 ns, and the ``rbuf`` port 1 pins have an early offset of
+1.0 ns. The loop met in runs r09 to r12 without an offset, but a trial of run r13's tree missed its write by
+0.519 ns at the global route with the ``ctx`` port 0 pins 0.5 ns before the registers' mean, while the loop's read
+had 4.565 ns to spare. The ``ctx`` port 0 pins now have a late offset of 0.2 ns. The skew schedule gives both.
 
 Scan
 ----
