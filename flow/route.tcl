@@ -59,10 +59,12 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "route: non-default rules taken off $ruled clock nets"
 
-# Route globally. Twenty rounds of rip-up clear the overflow of a floorplan
-# that routes, and more only delay the report of one that does not.
+# Route globally. Twenty rounds of rip-up cleared runs r09 to r12, but run
+# r13's first route kept one unit of overflow after them, at the stg_hi
+# read-data buffers, and cleared it in 22. Fifty rounds leave room, and a
+# floorplan that does not route still reports its overflow here.
 file delete $build_dir/route/congestion.rpt
-global_route -congestion_iterations 20 -congestion_report_file $build_dir/route/congestion.rpt -allow_congestion -verbose
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/route/congestion.rpt -allow_congestion -verbose
 set overflow [route_overflow $build_dir/route/congestion.rpt]
 progress "routed globally, overflow $overflow, and [route_pin_overflow $build_dir/route/congestion.rpt] in gcells of no capacity at SRAM pins"
 
