@@ -445,7 +445,8 @@ took a reset overlap and a release order, so that the short overlap is a test in
      - none
      - None needed.
      - ``make -f flow/checks.mk powerup``, 200 draws in a random order, and ``powerup-overlap``, 80 ns with
-       ``rst_core_n`` released first and last, 100 draws each
+       ``rst_core_n`` released first and last, 100 draws each. The hang without the clear: ``powerup-stuck``
+       (case 5)
      - passes, 200 of 200, 100 of 100 and 100 of 100
    * - 2
      - Shorter overlaps. The FIFOs recovered from overlaps of 2 to 80 ns and from gaps of up to 30 ns between one
@@ -481,9 +482,15 @@ took a reset overlap and a release order, so that the short overlap is a test in
      - low
      - The plan's case is rewritten. Rising again is harmless, because the far side cannot drop its request before
        the clear ends.
-     - none in the repository for a reset that asserts in mid-traffic; ``powerup-overlap`` releases one side first
-       and passes through the clear window that follows, but carries no traffic in it; the review's scratch bench
-     - documents corrected
+     - ``make -f flow/checks.mk powerup-stuck``, 40 draws for each FIFO. The FIFO is loaded with both
+       acknowledges at 1, both requests at 0 and both pointers at the same value other than zero while its link
+       side is in reset. The link reset is released and ``rst_core_n`` asserted 0 to 28 ns later for 80 ns, and
+       the draw passes only if the FIFO leaves its flush and carries a segment. The core side sees the link
+       release more than 29.3 ns after its port rises, and the link side sees the core reset only after its own
+       has ended, so only the core side's clear can act. A reset that asserts in mid-traffic: none in the
+       repository, the review's scratch bench only
+     - documents corrected; ``powerup-stuck`` passes 40 of 40 for each FIFO, the core side's clear acting alone
+       in every draw
    * - 6
      - The register handshake holds with the overlap rule, but its request toggle cannot be cleared during the
        overlap, because the port clears it only while it sees the core acknowledge at 1. It is cleared after
@@ -529,6 +536,23 @@ took a reset overlap and a release order, so that the short overlap is a test in
        ends are given as measured.
      - ``make -f flow/checks.mk powerup`` and ``powerup-overlap`` for the flush ends
      - documents corrected
+
+The mutant check of sign-off leaves three survivors in the clear, because its testbench cannot load a stuck state.
+``powerup-stuck`` catches the receive FIFO's core-side clear stuck at 0 (``u_rx_fifo.u_fifo.read_both_reset``). With
+that change made by hand in a copy of the FIFO used by the receive side only, 40 of 40 draws hang, and with the
+transmit FIFO's core-side clear tied to 0 in the same way, 40 of 40 hang as well. The test does not catch the other
+two survivors, ``u_tx_fifo.u_fifo.u_read_reset_sync.q`` stuck at 0 in ``~read_reset_synced_n`` and
+``~port_reset_synced_n`` stuck at 1 in the register file. Both reduce a core-side clear to ``~core_rst_n``, so they
+clear that acknowledge on a core reset alone as well. Made by hand, the first passed 40 of 40 draws of
+``powerup-stuck`` and of ``powerup``, and the second 20 of 20 of ``powerup-stuck``, 40 of 40 of ``powerup`` and 40
+of 40 at 80 ns with the core released first. From the RTL, no test at the ports can see them. In every state that a
+power-up with overlapping resets leads to, a core-side acknowledge is 1 only while the core side is in a flush with
+its own pointer or toggle at zero. Clearing it during a core reset either withdraws it while the far request is
+still 1, so that the far side keeps its flush and the acknowledge rises again after release, or brings forward a
+fall that follows within a few cycles anyway. Either way only the end of a flush moves, and that flush ends long
+before ``STATUS.ready``, about 515 core cycles after the core release, before which no beat or access passes. They
+differ from the design only from a stuck power-up state with the core reset alone, where they recover and the design
+hangs, and the plan's power-up sequence excludes that case.
 
 Found during design
 -------------------

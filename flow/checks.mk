@@ -12,7 +12,7 @@ CHECK_CHAINS = $(BUILD)/scan/chains.json
 
 CHECK_SELFTESTS := four_state_sim scan_shift_sim check_clock_tree check_hold_buffers check_idle_power check_outline power_sources check_views powerup_sim
 
-.PHONY: powerup powerup-overlap checks check-four-state check-scan check-clock check-hold check-idle-power check-outline check-power-sources checks-selftest
+.PHONY: powerup powerup-overlap powerup-stuck checks check-four-state check-scan check-clock check-hold check-idle-power check-outline check-power-sources checks-selftest
 
 checks: check-four-state check-scan check-clock check-hold check-idle-power check-outline check-power-sources proofs
 
@@ -50,6 +50,13 @@ powerup:
 powerup-overlap:
 	CHECK_RUN=core_first python3 scripts/powerup_sim.py --draws 100 --overlap-ns 80 --order core_first
 	CHECK_RUN=far_first python3 scripts/powerup_sim.py --draws 100 --overlap-ns 80 --order far_first --seed 101
+
+# A FIFO loaded stuck at power-up, with rst_core_n asserted 0 to 28 ns after
+# its link side leaves reset, so that only the core side's clear acts, 40
+# draws for each FIFO
+powerup-stuck:
+	CHECK_RUN=stuck_rx python3 scripts/powerup_sim.py --draws 40 --stuck rx
+	CHECK_RUN=stuck_tx python3 scripts/powerup_sim.py --draws 40 --stuck tx --seed 201
 
 include flow/proofs.mk
 

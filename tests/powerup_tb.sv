@@ -43,6 +43,40 @@
         `POWER_UP_POINTER_SYNC(fifo, 3) \
     end
 
+// Put one pointer bit into both of its synchronizers
+`define STUCK_POINTER_SYNC(fifo, index, gray) \
+    begin \
+        fifo.g_pointer_sync[index].u_write_gray_sync.stage_first = gray[index]; \
+        fifo.g_pointer_sync[index].u_write_gray_sync.stage_second = gray[index]; \
+        fifo.g_pointer_sync[index].u_read_gray_sync.stage_first = gray[index]; \
+        fifo.g_pointer_sync[index].u_read_gray_sync.stage_second = gray[index]; \
+    end
+
+// Load the state in which both acknowledges wait for each other
+`define STUCK_FIFO(fifo, pointer, gray) \
+    begin \
+        fifo.write_request = 1'b0; \
+        fifo.read_request = 1'b0; \
+        fifo.write_acknowledge = 1'b1; \
+        fifo.read_acknowledge = 1'b1; \
+        fifo.u_write_request_sync.stage_first = 1'b0; \
+        fifo.u_write_request_sync.stage_second = 1'b0; \
+        fifo.u_read_request_sync.stage_first = 1'b0; \
+        fifo.u_read_request_sync.stage_second = 1'b0; \
+        fifo.u_write_acknowledge_sync.stage_first = 1'b1; \
+        fifo.u_write_acknowledge_sync.stage_second = 1'b1; \
+        fifo.u_read_acknowledge_sync.stage_first = 1'b1; \
+        fifo.u_read_acknowledge_sync.stage_second = 1'b1; \
+        fifo.write_pointer = pointer; \
+        fifo.write_gray = gray; \
+        fifo.read_pointer = pointer; \
+        fifo.read_gray = gray; \
+        `STUCK_POINTER_SYNC(fifo, 0, gray) \
+        `STUCK_POINTER_SYNC(fifo, 1, gray) \
+        `STUCK_POINTER_SYNC(fifo, 2, gray) \
+        `STUCK_POINTER_SYNC(fifo, 3, gray) \
+    end
+
 // Start the read toggles of a macro model equal
 `define SETTLE_MACRO(macro) \
     begin \
@@ -813,6 +847,130 @@ module powerup_tb;
         join
     endtask
 
+    // FIFO loaded stuck, and the delay from its link release to the assertion of rst_core_n
+    string stuck = "";
+    realtime stuck_delay = 0.0;
+    localparam int STUCK_SETTLE_EDGES = 16;
+
+    // Count the edges at which each side's power-up clear holds in that FIFO
+    // The terms are taken from the clear's inputs, so the count does not depend on the clear itself.
+    bit stuck_watch = 1'b0;
+    int core_clear_edges = 0;
+    int link_clear_edges = 0;
+
+    always @(posedge dut.u_rx_fifo.u_fifo.read_clk) begin
+        if (stuck_watch && stuck == "rx" && dut.u_rx_fifo.u_fifo.read_rst_n === 1'b0 &&
+                dut.u_rx_fifo.u_fifo.write_reset_synced_n === 1'b0) begin
+            core_clear_edges++;
+        end
+    end
+
+    always @(posedge dut.u_rx_fifo.u_fifo.write_clk) begin
+        if (stuck_watch && stuck == "rx" && dut.u_rx_fifo.u_fifo.write_rst_n === 1'b0 &&
+                dut.u_rx_fifo.u_fifo.read_reset_synced_n === 1'b0) begin
+            link_clear_edges++;
+        end
+    end
+
+    always @(posedge dut.u_tx_fifo.u_fifo.write_clk) begin
+        if (stuck_watch && stuck == "tx" && dut.u_tx_fifo.u_fifo.write_rst_n === 1'b0 &&
+                dut.u_tx_fifo.u_fifo.read_reset_synced_n === 1'b0) begin
+            core_clear_edges++;
+        end
+    end
+
+    always @(posedge dut.u_tx_fifo.u_fifo.read_clk) begin
+        if (stuck_watch && stuck == "tx" && dut.u_tx_fifo.u_fifo.read_rst_n === 1'b0 &&
+                dut.u_tx_fifo.u_fifo.write_reset_synced_n === 1'b0) begin
+            link_clear_edges++;
+        end
+    end
+
+    task automatic report_clears();
+        if (stuck != "") begin
+            $display("CLEAR %s core %0d link %0d", stuck, core_clear_edges, link_clear_edges);
+        end
+    endtask
+
+    task automatic release_link();
+        if (stuck == "rx") begin
+            rst_rx_n = 1'b1;
+        end else begin
+            rst_tx_n = 1'b1;
+        end
+    endtask
+
+    // Power up, then load a FIFO stuck and reset the core just after its link side leaves reset
+    // The link side of the FIFO stays in reset while the core runs, and the stuck state is loaded then. With
+    // rst_core_n asserted 0 to 28 ns after the link release, the core side still sees the link reset through its
+    // synchronizer, whereas the link side has left reset, so only the core side's clear can end the wait.
+    task automatic stuck_sequence();
+        logic [4:0] pointer;
+        logic [4:0] gray;
+        realtime link_release_time;
+        realtime core_assert_time;
+        realtime hold;
+
+        // Release every reset but the link reset of that FIFO
+        #(8.0 * REG_PERIOD);
+        fork
+            #(draw_time(REG_PERIOD)) rst_reg_n = 1'b1;
+            #(draw_time(REG_PERIOD)) rst_core_n = 1'b1;
+            begin
+                #(draw_time(REG_PERIOD));
+                if (stuck == "rx") begin
+                    rst_tx_n = 1'b1;
+                end else begin
+                    rst_rx_n = 1'b1;
+                end
+            end
+        join
+
+        // Load the stuck state between core edges
+        repeat (STUCK_SETTLE_EDGES) @(posedge core_clk);
+        @(negedge core_clk);
+        if (stuck == "rx") begin
+            pointer = 5'(1 + draw_below(15));
+            gray = pointer ^ (pointer >> 1);
+            `STUCK_FIFO(dut.u_rx_fifo.u_fifo, pointer, gray)
+            dut.u_rx_fifo.u_fifo.read_pending = 1'b0;
+        end else begin
+            pointer = 5'(1 + draw_below(31));
+            gray = pointer ^ (pointer >> 1);
+            `STUCK_FIFO(dut.u_tx_fifo.u_fifo, pointer, gray)
+            `STUCK_POINTER_SYNC(dut.u_tx_fifo.u_fifo, 4, gray)
+            dut.u_tx_fifo.u_fifo.write_pending = 1'b0;
+        end
+        stuck_watch = 1'b1;
+        $display("powerup_tb: %s FIFO loaded stuck at %0.3f ns, both acknowledges 1, both pointers %0d",
+                 stuck, $realtime, pointer);
+
+        // Release the link reset off the clock edges, then assert rst_core_n after the delay
+        #(2.0 * LINK_PERIOD + draw_time(LINK_PERIOD));
+        if (stuck_delay >= 0.0) begin
+            release_link();
+            link_release_time = $realtime;
+            #(stuck_delay);
+            rst_core_n = 1'b0;
+            core_assert_time = $realtime;
+        end else begin
+            rst_core_n = 1'b0;
+            core_assert_time = $realtime;
+            #(-stuck_delay);
+            release_link();
+            link_release_time = $realtime;
+        end
+
+        // Hold rst_core_n for the 80 ns rule and part of a core cycle
+        hold = 80.0 + draw_time(CORE_PERIOD);
+        #(hold);
+        rst_core_n = 1'b1;
+        core_released = 1'b1;
+        core_release_time = $realtime;
+        $display("powerup_tb: %s link reset released at %0.3f ns, rst_core_n asserted %0.3f ns later for %0.3f ns",
+                 stuck, link_release_time, core_assert_time - link_release_time, hold);
+    endtask
+
     initial begin
         // Draw the power-up state, the clock phases and the traffic
         void'($value$plusargs("seed=%d", seed));
@@ -820,6 +978,12 @@ module powerup_tb;
         void'($value$plusargs("stick=%d", stick));
         void'($value$plusargs("overlap_ns=%f", overlap));
         void'($value$plusargs("order=%s", order));
+        void'($value$plusargs("stuck=%s", stuck));
+        void'($value$plusargs("stuck_delay_ns=%f", stuck_delay));
+        if (stuck != "" && stuck != "rx" && stuck != "tx") begin
+            $display("powerup_tb: unknown stuck FIFO %s", stuck);
+            $finish;
+        end
         if (order != "" && order != "core_first" && order != "far_first" && order != "random") begin
             $display("powerup_tb: unknown release order %s", order);
             $finish;
@@ -889,7 +1053,9 @@ module powerup_tb;
         rst_reg_n = 1'b0;
 
         // Release them apart after eight reg_clk cycles, off the clock edges
-        if (overlap < 0.0 && order == "") begin
+        if (stuck != "") begin
+            stuck_sequence();
+        end else if (overlap < 0.0 && order == "") begin
             #(8.0 * REG_PERIOD);
             fork
                 #(draw_time(REG_PERIOD)) rst_reg_n = 1'b1;
@@ -918,6 +1084,7 @@ module powerup_tb;
         join
         repeat (QUIET_CORE_CYCLES) @(posedge core_clk);
 
+        report_clears();
         report_handshakes(release_time);
         $display("powerup_tb: %0d misses, %0.1f ns simulated", misses, $realtime);
         if (misses == 0 && register_done && rx_done && dsp_out_done && dsp_in_done && tx_done) begin
@@ -932,6 +1099,7 @@ module powerup_tb;
     initial begin
         #50000.0;
         report_miss("watchdog", "the draw did not finish");
+        report_clears();
         report_handshakes(release_time);
         $display("POWERUP FAIL");
         $finish;
@@ -944,3 +1112,5 @@ endmodule
 `undef POWER_UP_POINTER_SYNC
 `undef POWER_UP_FIFO
 `undef SETTLE_MACRO
+`undef STUCK_POINTER_SYNC
+`undef STUCK_FIFO

@@ -58,6 +58,7 @@ Rumur (Debian package `rumur`) runs the protocol models.
 | `make -f flow/checks.mk checks-selftest` | shows every own check failing on its bad input |
 | `make -f flow/checks.mk powerup` | 200 random power-up draws of the flush handshakes |
 | `make -f flow/checks.mk powerup-overlap` | power-up draws at the minimum reset overlap of 80 ns, the core released first and last |
+| `make -f flow/checks.mk powerup-stuck` | each clock-crossing FIFO loaded stuck, with `rst_core_n` asserted just after the link reset ends, so that only the core side's clear can end the wait |
 | `make proofs` | Yosys proofs that chosen mutants change no output |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
 | `python3 model/test_model.py` | the reference model's self-test |
