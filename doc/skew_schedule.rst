@@ -21,6 +21,11 @@ Scheduled offsets
      - the read data leaves on the falling edge and crosses the central band to the bank mux in ``dsp_out``, half a
        period; run r09, with these pins balanced into the registers' window and no offset, missed those reads by
        0.664 ns, while the ports' chip select had 1.611 ns to spare
+   * - ``u_rx_core.u_ctx_engine.ctx_*.u_macro/clk0``, the two ``ctx`` write ports
+     - +0.2 ns against the same mean
+     - the context loop's write data reaches the port late in the cycle; a trial of run r13's tree missed those
+       writes by 0.519 ns at global route with these pins 0.5 ns before the registers' mean, while the loop's reads
+       on port 1 had 4.565 ns to spare
 
 The tree builder leaves the ``rbuf`` port 1 pins about 1 ns before the registers on its own. The clock-tree stage
 holds each scheduled pin at its offset: it takes the pin out of the latest arrival and the mean, and delays it only
@@ -168,3 +173,13 @@ An early ``ctx`` port 0 clock works against these writes, and a late one is the 
 ``core_clk`` skew aside from the offsets is 1.155 ns on the same extraction, with its latest sink at 4.052 ns, and
 the scheduled offsets are not its cause (see *Run r12: closure on the changed RTL*).
 
+
+Run r13 adds the late offset. A trial of its tree stage on r12's scan database missed the ``ctx`` writes by
+0.519 ns at global route after repair, with the ``ctx_lo`` port 0 clock 0.5 ns before the launching registers, so
+the ``ctx`` port 0 pins are scheduled 0.2 ns after the mean. Port 0 of the context memory only writes, so the
+offset costs the reads nothing. On r13's extracted route at ss_100C_1v60 without on-chip variation the ``ctx``
+port 0 pins measure +0.017 and +0.103 ns (planned +0.2) and the ``rbuf`` port 1 pins -0.855 to -1.085 ns (planned
+-1.0). After the engineering change stage the ``ctx`` writes have +0.043 ns, the worst setup path of the run, and
+the ``rbuf`` reads +2.926 ns. ``core_clk`` skew aside from the offsets is 1.081 ns with its latest sink at
+4.306 ns, set by the ungated registers' subtree, not by the offsets (see *Run r13: power-up clear, fed SRAM clocks
+and the engineering change stage*).
