@@ -1,20 +1,20 @@
 name,figure,value
-herat_sar,bench_idle_end_ns,40834.1
-herat_sar,bench_idle_start_ns,20833.1
-herat_sar,bench_load_end_ns,96836.9
-herat_sar,bench_load_start_ns,40834.1
+herat_sar,bench_idle_end_ns,141412
+herat_sar,bench_idle_start_ns,121418
+herat_sar,bench_load_end_ns,76835.9
+herat_sar,bench_load_start_ns,20833.1
 herat_sar,bench_pdu_latency_cycles,11
 herat_sar,bench_segment_cycles,34
-herat_sar,cell_area_um2,670539
+herat_sar,cell_area_um2,719635
 herat_sar,core_area_um2,6.88289e+06
 herat_sar,die_area_um2,6.99659e+06
-herat_sar,excepted_endpoints,2442
+herat_sar,excepted_endpoints,2458
 herat_sar,exceptions,19
-herat_sar,hold_slack_ns,0.024797
+herat_sar,hold_slack_ns,0.059963
 herat_sar,max_delays_ns,13.333
 herat_sar,period_ns,13.333
-herat_sar,power_mw,175.024
-herat_sar,setup_slack_ns,0.051418
-herat_sar,synth_cells,51057
-herat_sar,timed_endpoints,37809
-herat_sar,wire_length_um,4.05666e+06
+herat_sar,power_mw,175.408
+herat_sar,setup_slack_ns,0.043388
+herat_sar,synth_cells,56029
+herat_sar,timed_endpoints,41186
+herat_sar,wire_length_um,4.22135e+06
