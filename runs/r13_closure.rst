@@ -190,10 +190,12 @@ the named nets' wires off and routes again, up to four times. Neither the trial 
      -
      - 24 min
 
-The stage's repair found 191 slew violations on r13 and reported none left, but the extraction of its own route
-lists 111 pins over the limit, the worst at ``_76517_/A2`` (1.182 ns, 1.344 ns before the stage). The repair times
-every net that it changes on placement estimates, and the rerouted wires came out longer. Slew therefore stays
-open after this run.
+The stage's repair found 191 slew violations on r13 and reported none left, where the stage's own report on the
+extraction, just before, listed 329, and the extraction of its route lists 111. The repair therefore did not time
+the nets that it left on the extraction. The worst pin, ``_76517_/A2`` (1.182 ns, 1.344 ns before the stage), is on
+``net14440``, a ``clkbuf_16`` driving ten loads about 580 um away, a net that the stage never changed. Slew stays
+open after this run, and the stage's repair has to be made to read the extraction for every net it does not
+change.
 
 Sign-off
 --------
