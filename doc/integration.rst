@@ -3,10 +3,10 @@ Herat-SAR integration notes
 
 Herat-SAR is delivered as one flat hard block, ``herat_sar``, built in sky130hd with ``NUM_CLASSES`` = 4 for
 75 MHz. This page gives what you need to place it in the chip and to connect and time its ports, clocks, resets,
-supplies and scan. Every figure names the run that it comes from. The figures are those of run r12, the layout of
-release 1.0, which is not signed off: its sign-off run leaves clock-pin slew, signal slew and the port-register
-window of ``core_clk`` open, and it misses the ``core_clk`` skew and insertion targets (see the README). A later
-run replaces these figures, so take them again from that run's views. Figures on paths through
+supplies and scan. Every figure names the run that it comes from. The figures are those of run r13, which is not
+signed off: its sign-off run ends SIGNOFF OPEN with clock-pin slew, signal slew, the port-register window of
+``rx_clk`` and the mutant score open, and it misses the ``core_clk`` skew and insertion targets (see the README). A
+later run replaces these figures, so take them again from that run's views. Figures on paths through
 the SRAMs rest on the kit's typical-only SRAM model and are estimates (see Estimates below).
 
 Outline and pins
@@ -16,7 +16,7 @@ The die is 3231.50 x 2165.12 um and the core lies 10.12 um inside the east and w
 the north and south die edges. The outline is fixed at RTL freeze. Pins are on met3 on the east and west edges and
 on met2 on the south edge. Nothing is placed on the north edge.
 
-.. list-table:: Pins by edge, run r12
+.. list-table:: Pins by edge, run r13
    :header-rows: 1
 
    * - edge
@@ -68,9 +68,11 @@ Port budgets
 Every data port is registered inside the block. Input and output delays count from the mean clock arrival at the
 block's registers of the port's clock. The SDC of each mode, as written with the views, names for every port the
 register nearest that mean (``-reference_pin``), so your timer applies the budget as the block's sign-off run does.
-In run r12, 2 of 189 ``core_clk`` port registers arrive more than 0.5 ns from that mean in the functional mode
-(worst 0.607 ns), and in the shift mode 30 of 357 port registers more than 1.2 ns from ``scan_clk``'s (worst
-1.246 ns), both against sign-off's limits.
+In run r13, 14 of 87 ``rx_clk`` port registers arrive more than 0.5 ns from that mean in the functional mode at
+ss_100C_1v60 (worst 0.573 ns early, ``u_rx_port.beat_valid``), against sign-off's limit. The ``core_clk``, ``tx_clk``
+and ``reg_clk`` port registers stay within their limits there (worst 0.369, 0.355 and 0.215 ns), and every port
+register does at tt_025C_1v80 and ff_n40C_1v95. In the shift mode all 357 port registers lie within 1.2 ns of
+``scan_clk``'s mean (worst 0.527 ns).
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -111,8 +113,8 @@ bounded to one ``core_clk`` period without a hold check, and the reset ports lik
 In the shift mode every input is driven and every output strobed on ``scan_clk`` (40 ns) with 10 ns of input and
 output delay, from the mean ``scan_clk`` arrival.
 
-The DSP port protocol is changing: ``dsp_out_ready`` gets a ready latency of one cycle. Take the protocol from the
-DSP ports section of *Herat-SAR ports and registers*, not from this page.
+``dsp_out_ready`` has a ready latency of two cycles, because the block registers it before acting on it. The DSP
+ports section of *Herat-SAR ports and registers* gives the protocol.
 
 Clock insertion delay
 ---------------------
@@ -123,7 +125,7 @@ ports do. Use the mean register arrival, which the port budgets count from. The 
 and latest arrival of each clock, without derate and with the SRAM clock pins included, as ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs on its pin.
 
-.. list-table:: Register clock arrival in the functional mode (ns), run r12, late arrivals on the flow's extraction with 5% OCV
+.. list-table:: Register clock arrival in the functional mode (ns), run r13, late arrivals on the flow's extraction with 5% OCV
    :header-rows: 1
 
    * - clock
@@ -131,32 +133,32 @@ and ``max_clock_tree_path`` arcs on its pin.
      - tt_025C_1v80 earliest, mean, latest
      - ff_n40C_1v95 earliest, mean, latest
    * - ``core_clk``
-     - 3.042, 3.525, 4.254
-     - 1.683, 1.940, 2.337
-     - 1.109, 1.278, 1.518
+     - 3.385, 3.883, 4.525
+     - 1.863, 2.141, 2.504
+     - 1.221, 1.401, 1.632
    * - ``rx_clk``
-     - 2.397, 2.807, 2.895
-     - 1.325, 1.536, 1.588
-     - 0.883, 1.017, 1.051
+     - 2.340, 2.941, 3.037
+     - 1.299, 1.616, 1.674
+     - 0.868, 1.074, 1.110
    * - ``tx_clk``
-     - 1.713, 1.781, 1.918
-     - 0.945, 0.989, 1.078
-     - 0.636, 0.667, 0.731
+     - 2.949, 3.022, 3.421
+     - 1.613, 1.657, 1.880
+     - 1.076, 1.106, 1.255
    * - ``reg_clk``
-     - 1.996, 2.101, 2.182
-     - 1.123, 1.196, 1.251
-     - 0.753, 0.807, 0.847
+     - 2.777, 2.948, 3.174
+     - 1.539, 1.639, 1.760
+     - 1.022, 1.089, 1.162
 
 The OCV makes these arrivals about 5% later than the ones that the port budgets count from. Sign-off, without
-derate, puts the mean ``core_clk`` register arrival at 3.355 ns at ss_100C_1v60 on run r12.
+derate, puts the mean ``core_clk`` register arrival at 3.696 ns at ss_100C_1v60 on run r13.
 
-Run r12 misses the specification's 4.0 ns of ``core_clk`` insertion delay and its 0.7 ns of skew within the domain at
-ss_100C_1v60. The project's clock check, which times the tree without derate, reads 4.052 ns at the latest register
-(``u_rx_core.u_buf_mgr.link_table[79][0]``) and 1.155 ns of skew aside from the scheduled offsets. Both misses stand
+Run r13 misses the specification's 4.0 ns of ``core_clk`` insertion delay and its 0.7 ns of skew within the domain at
+ss_100C_1v60. The project's clock check, which times the tree without derate, reads 4.310 ns at the latest register
+(``u_rx_core.u_scanner.scan_index[1]``) and 1.085 ns of skew aside from the scheduled offsets. Both misses stand
 in the sign-off pending list.
 
-In the shift mode the mean ``scan_clk`` arrival is 4.220 ns at ss_100C_1v60, 2.320 ns at tt_025C_1v80 and 1.514 ns
-at ff_n40C_1v95 (run r12, sign-off).
+In the shift mode the mean ``scan_clk`` arrival is 4.098 ns at ss_100C_1v60, 2.264 ns at tt_025C_1v80 and 1.479 ns
+at ff_n40C_1v95 (run r13, sign-off).
 
 Scheduled offsets
 -----------------
@@ -165,7 +167,7 @@ The tree inside the block carries offsets that you must keep. Leave the block's 
 rebuild, resize or rebalance it, and time the block with propagated clocks on its own netlist and SPEF or on its
 Liberty model. *Herat-SAR skew schedule* gives each offset with its reason.
 
-.. list-table:: Run r12, project's clock check at ss_100C_1v60
+.. list-table:: Run r13, project's clock check at ss_100C_1v60
    :header-rows: 1
 
    * - clock pins
@@ -173,9 +175,15 @@ Liberty model. *Herat-SAR skew schedule* gives each offset with its reason.
      - measured
    * - ``u_rx_core.u_buf_mgr.rbuf_b*.u_macro/clk1``, the six ``rbuf`` read ports
      - 1.0 ns before the mean of ``core_clk``'s other clock pins
-     - 0.914 to 1.134 ns before it
+     - 0.856 to 1.085 ns before it
+   * - ``u_rx_core.u_ctx_engine.ctx_*.u_macro/clk0``, the two ``ctx`` write ports
+     - 0.2 ns after the same mean
+     - 0.012 and 0.104 ns after it
 
-Run r12 delays no other clock pin on purpose. The spread of the remaining ``core_clk`` registers, the DSP port
+Both offsets are at SRAM clock pins inside the block, so no port register moves with them and the port budgets
+are unchanged. The ``rbuf`` read ports are the earliest ``core_clk`` sinks, so they set the ``min_clock_tree_path``
+arc of ``core_clk`` in the Liberty models. The ``ctx`` write ports arrive inside the registers' spread and set
+neither arc. Run r13 schedules no other offset. The spread of the remaining ``core_clk`` registers, the DSP port
 registers among them, is part of the clock arrivals above.
 
 Resets
@@ -196,7 +204,7 @@ Scan
 Every flip-flop is a scan flip-flop on one of eight chains. No chain crosses a clock domain except chain 7, which
 passes a lockup latch between its ``tx_clk`` and ``reg_clk`` parts.
 
-.. list-table:: Scan chains, run r12
+.. list-table:: Scan chains, run r13
    :header-rows: 1
 
    * - chain
@@ -206,20 +214,20 @@ passes a lockup latch between its ``tx_clk`` and ``reg_clk`` parts.
    * - 0 to 5
      - ``scan_in[5:0]``, ``scan_out[5:0]``
      - ``core_clk``
-     - 1,446 or 1,447 each, 8,681 in all
+     - 1,447 or 1,448 each, 8,687 in all
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``rx_clk``
-     - 657
+     - 659
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``tx_clk``, then ``reg_clk``
-     - 194 and one lockup latch
+     - 196 and one lockup latch
 
 To shift, hold ``scan_mode`` and ``scan_en`` at 1 and the four resets at 1, and clock ``scan_clk`` at 25 MHz or
 slower. Every clock mux then selects ``scan_clk``. Drive ``scan_in`` at most 10 ns after the ``scan_clk`` edge
-at the block's mean arrival and strobe ``scan_out`` with 10 ns allowed before the next edge. Run r12 meets shift
-setup with 15.071 ns to spare at ss_100C_1v60 and shift hold with 0.031 ns at ff_n40C_1v95 (sign-off). The capture
+at the block's mean arrival and strobe ``scan_out`` with 10 ns allowed before the next edge. Run r13 meets shift
+setup with 15.285 ns to spare at ss_100C_1v60 and shift hold with 0.060 ns at ff_n40C_1v95 (sign-off). The capture
 cycle, with ``scan_en`` at 0, is not a signed-off mode, so neither SDC times it. In functional mode tie
 ``scan_mode`` and ``scan_en`` to 0. The flow writes the chain order to ``build/herat_sar/scan/chains.json``.
 
@@ -238,7 +246,7 @@ the west and east ends of every met5 strap, where sign-off feeds the block. Sign
 LEF obstructs those layers over the whole outline.
 
 The specification allows a static drop of 3% (54 mV) per rail for the chip, and the block's drop adds to the
-chip's. Run r12 drops 8.79 mV (0.49%) on ``VDD`` and 8.71 mV (0.48%) on ``VSS`` at full load, both worst at
+chip's. Run r13 drops 8.93 mV (0.50%) on ``VDD`` and 8.85 mV (0.49%) on ``VSS`` at full load, both worst at
 ``u_segmenter.stg_hi.u_macro`` (sign-off, the workload's full-load window at tt_025C_1v80, each SRAM counted at 4 mA).
 The rest, 2.5% or 45 mV per rail, is left for your grid up to the ends of the straps.
 
@@ -249,7 +257,7 @@ The flow writes ``hold_buffers_by_clock.txt`` with the views. It times every hol
 ff_n40C_1v95 and gives it to the mode with the smaller hold slack through it and to the clock that launches into it
 there. The specification allows hold buffers under 8% of the standard-cell area.
 
-.. list-table:: Hold buffers, run r12
+.. list-table:: Hold buffers, run r13
    :header-rows: 1
 
    * - mode
@@ -259,29 +267,24 @@ there. The specification allows hold buffers under 8% of the standard-cell area.
      - share of the cell area
    * - func
      - ``core_clk``
-     - 137
-     - 1,371.3
-     - 0.19%
+     - 188
+     - 1,881.8
+     - 0.26%
    * - func
      - ``rx_clk``
-     - 60
-     - 600.6
-     - 0.08%
-   * - func
-     - ``reg_clk``
-     - 23
-     - 230.2
-     - 0.03%
+     - 71
+     - 710.7
+     - 0.10%
    * - shift
      - ``scan_clk``
-     - 237
-     - 2,372.3
-     - 0.33%
+     - 156
+     - 1,561.5
+     - 0.22%
    * - all
      -
-     - 457
-     - 4,574.4
-     - 0.64% of 715,676.4 um2
+     - 415
+     - 4,154.0
+     - 0.58% of 719,635.2 um2
 
 Views
 -----
@@ -315,17 +318,18 @@ arc, the latest, so a hold check at your registers behind the block's outputs is
 across the boundary on the netlist and SPEF. The written SDC names the SRAMs by the kit's Liberty library names
 (``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib``), which the SRAMs' typical view serves at every corner.
 
-On run r12 the read-back (``make views-check``, in the release's sign-off run) gives the sign-off run's worst setup
-and hold slack in both modes at all three corners from the netlist, the SPEF and the written SDC alone, within
-0.005 ns (for example setup +0.417 ns in func mode at ss and hold +0.031 ns in shift mode at ff). The models'
-setup and hold arcs equal the block's own timing at the ports compared, and their clock-to-output arcs lie 0.016 to
-0.027 ns later than the block's latest at ff. The clock-to-output arcs put the output wire as a lumped load on its
-driver, so they come out later than the block's, and ``rx_ready`` can change 0.79 ns before its model arc at ff. This is why hold across the boundary must be timed on the netlist.
+On run r13 the read-back (the script of ``make views-check``, which ``make signoff`` runs after the sign-off run)
+gives the sign-off run's worst setup and hold slack in both modes at all three corners from the netlist, the SPEF
+and the written SDC alone, within 0.005 ns (for example setup +0.043 ns in func mode at ss and hold +0.060 ns in
+shift mode at ff). The models' setup and hold arcs equal the block's own timing at the ports compared, and their
+clock-to-output arcs lie 0.011 to 0.027 ns later than the block's latest at ff. The clock-to-output arcs put the
+output wire as a lumped load on its driver, so they come out later than the block's, and ``rx_ready`` can change
+0.90 ns before its model arc at ff. This is why hold across the boundary must be timed on the netlist.
 
 Estimates
 ---------
 
 The kit gives the SRAMs a typical view only, which the block reads at every corner with a 10% derate. These
 figures rest on it and are estimates: the slack of every path into or out of an SRAM, among them the ``rbuf`` reads
-and the context loop, the scheduled ``rbuf`` offsets' effect, every model arc whose path passes an SRAM, the power
+and the context loop, the scheduled offsets' effect, every model arc whose path passes an SRAM, the power
 and therefore the drop.
