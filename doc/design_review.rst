@@ -326,7 +326,8 @@ rebuilt from synthesis to carry the fix. The other stays open, because its fix w
        Power-up section gives the reasons and a minimum reset overlap of 80 ns.
      - ``make -f flow/checks.mk powerup``, 200 random power-up draws, and 1000 with ``--draws 1000``
      - closed in the RTL, where 200 of 200 and 1000 of 1000 draws finish their flushes (10 of 200 failed
-       before). The layout predates the fix.
+       before). Run r13 is the first layout with the fix, and its sign-off crossings check passes with the new
+       synchronizers.
    * - 2
      - A stale 0 of the acknowledge toggle ends the register flush while the core's 1 is still crossing, and the
        first access is acknowledged before the core carries it out.

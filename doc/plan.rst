@@ -1430,7 +1430,9 @@ Insertion delay at the slow corner is budgeted against the specification's 4.0 n
 trunk from the south edge 0.9 ns, root gate 0.55 ns, branch and leaves 1.5 ns, so the nominal sink is near 3.3 ns.
 Run r11's tree spent 0.32 ns to the mux output, 0.84 ns more to the root gates' outputs, 0.2 to 0.4 ns in balancing
 buffers ahead of the drive buffers, and 2.6 to 3.3 ns from the drive buffer to the leaves, in up to six levels, and
-its latest sink arrived at 4.727 ns. *Run r12: clock tree* gives the table and the figures of the tree above.
+its latest sink arrived at 4.727 ns. *Run r12: closure on the changed RTL* and *Run r13: power-up clear, fed SRAM
+clocks and the engineering change stage* give the tables by root of the tree above: run r13's latest sink arrives
+at 4.310 ns, in the ungated registers' subtree, whose own spread is 0.93 ns.
 
 Scheduled offsets
 ~~~~~~~~~~~~~~~~~
