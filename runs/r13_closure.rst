@@ -195,7 +195,10 @@ extraction, just before, listed 329, and the extraction of its route lists 111. 
 the nets that it left on the extraction. The worst pin, ``_76517_/A2`` (1.182 ns, 1.344 ns before the stage), is on
 ``net14440``, a ``clkbuf_16`` driving ten loads about 580 um away, a net that the stage never changed. Slew stays
 open after this run, and the stage's repair has to be made to read the extraction for every net it does not
-change.
+change. A trial on r13's routed database with the resizer's parasitics source set to ``detailed_routing`` in place
+of ``placement`` (the extraction for nets the repair has not changed) stopped in ``repair_design`` with RSZ-0074:
+that source estimates a changed net from the global route, and the stage's incremental global route holds none
+for ``net13091``. The stage as committed keeps ``placement``.
 
 Sign-off
 --------
