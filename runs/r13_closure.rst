@@ -4,9 +4,9 @@ Run r13: power-up clear, fed SRAM clocks and the engineering change stage
 The whole flow from synthesis, then ``make signoff``, from a clean checkout: RTL of commit 6c1a214, flow of commit
 1c7ece9, skew schedule of commit a0ecacc, and the sign-off run at commit 3dd5bf6, whose RTL, flow and constraints
 are those of 1c7ece9. It is the third run on the misses of run r11 after r11 itself and r12, and the first with the
-engineering change stage in the chain to GDS. Two starts stopped before a database was saved: the first at the
-global route, with one unit of overflow left after 20 rounds of rip-up, and a start before it at the global route,
-stopped by hand to add the ``ctx`` write offset (see Clock tree).
+engineering change stage in the chain to GDS. Two starts stopped at the global route before a database was
+saved: the first by hand, to add the ``ctx`` write offset (see Clock tree), and the second with one unit of
+overflow left after 20 rounds of rip-up.
 
 What changed against r12
 ------------------------
