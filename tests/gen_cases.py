@@ -590,6 +590,38 @@ def interleave():
     case.counters()
     case.status()
 
+    # A start segment on an OPEN context releases the old chain at its header, and a failure at its last beat
+    # releases its own chain, so with one payload beat the two releases come together. Each round takes the two
+    # cells at the head of the free list and returns both, which moves the old chain along the list. A one-cell
+    # PDU between the halves shifts it by one cell, so that the old chain meets the other release on every cell.
+    case.phase("a restart that fails at its last beat, with the old chain on every cell")
+    case.write(MTU, 32)
+    for half in range(2):
+        for index in range(48):
+            case.rx_segment(1, True, False, 146, data(case, 32))
+            case.rx_segment(1, True, True, 146, data(case, 8), length=8, err=True)
+        case.rx_segment(1, True, True, 147, data(case, 8), length=8)
+        case.drain()
+    case.write(MTU, mtu)
+    case.counters()
+    case.status()
+
+    # A release that links a wrong cell leaks cells from the free list or lists a cell twice. Either shows only
+    # once every cell is taken, when two PDUs held at once share a cell.
+    case.phase("the whole buffer after releases that met")
+    case.out_ready(0)
+    for index in range(3):
+        case.rx_pdu(data(case, 4096), index, 150 + index, mtu)
+    case.release_rx()
+    case.op("WAIT_RX")
+    case.op("WAIT", b=60)
+    case.engine.advance(60)
+    case.status()
+    case.out_ready(1)
+    case.drain()
+    case.counters()
+    case.status()
+
     case.phase("traffic after the buffer filled")
     for index in range(12):
         case.rx_pdu(data(case, 64 + 97 * index), index % 4, 120 + index % 3, mtu)

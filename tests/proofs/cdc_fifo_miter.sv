@@ -3,7 +3,10 @@
 // The storage clock passes a model of the root gate as the top level builds it, and scan_mode is 0 as in
 // the functional mode. Each side's reset is free, so one side may reset alone. The entries are two bits
 // wide, since the pointers and the flush handshake do not depend on the width.
-module miter (
+module miter #(
+  parameter int DEPTH = 8,
+  parameter int START_ENTRIES = 1
+) (
   input  logic       write_clk,
   input  logic       write_rst_n,
   input  logic       beat_load,
@@ -41,7 +44,11 @@ module miter (
   assign mutant_memory_clk = write_clk & mutant_latched;
 
   cdc_fifo #(
-    .WIDTH (2)
+    .WIDTH         (2),
+    .DEPTH         (DEPTH),
+    .FIRST_BIT     (0),
+    .LAST_BIT      (1),
+    .START_ENTRIES (START_ENTRIES)
   ) u_original (
     .scan_mode    (1'b0),
     .write_clk    (write_clk),
@@ -62,7 +69,11 @@ module miter (
   );
 
   cdc_fifo_mutant #(
-    .WIDTH (2)
+    .WIDTH         (2),
+    .DEPTH         (DEPTH),
+    .FIRST_BIT     (0),
+    .LAST_BIT      (1),
+    .START_ENTRIES (START_ENTRIES)
   ) u_mutant (
     .scan_mode    (1'b0),
     .write_clk    (write_clk),

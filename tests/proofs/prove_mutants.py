@@ -41,6 +41,8 @@ class Proof:
     reads: list = dataclasses.field(default_factory=list)
 
 
+RX_FIFO_SOURCES = ["rtl/rx_port.sv", "rtl/rx_fifo.sv", "rtl/cdc_fifo.sv", "rtl/sync_bit.sv"]
+
 # Survivors and what each leaves unchanged
 PROOFS = [
     Proof("pop_cell_hold", "survivor 3: pop_cell's hold value, bit 6 stuck at 0",
@@ -56,6 +58,8 @@ PROOFS = [
     Proof("cg_out_reset_while_valid", "survivor 19: cg_out's enable with its reset term stuck at 0, beat fields "
           "compared while dsp_out_valid is high",
           [], "cg_out_miter.sv", [], "equivalent", {"WHILE_VALID": 1}, ["rtl/dsp_out.sv"]),
+    Proof("cg_rx_fifo_reset", "survivor 15: cg_rx_fifo's enable with its reset term stuck at 0",
+          [], "cg_rx_fifo_miter.sv", [], "equivalent", {}, RX_FIFO_SOURCES),
 ]
 
 # Mutants that change an output, which the proofs must find
@@ -64,14 +68,17 @@ CONTROLS = [
           ["rtl/dsp_out.sv"], "dsp_out_miter.sv",
           [(r"^(\s*)if \(active && !info_valid\) begin$", r"\1if (1'b0) begin")],
           "differs"),
-    Proof("write_seen_bit1", "survivor 10: bit 1 of the receive FIFO's read-side copy of the write pointer "
-          "stuck at 0",
+    Proof("write_seen_bit1", "bit 1 of the transmit FIFO's read-side count of written entries stuck at 0, which "
+          "the hold-back of a packet's first entry reads",
           ["rtl/cdc_fifo.sv"], "cdc_fifo_miter.sv",
-          [(r"^(\s*)assign write_seen\[1\] = .*;$", r"\1assign write_seen[1] = 1'b0;")],
-          "differs", {}, ["rtl/sync_bit.sv"]),
+          [(r"^(\s*)assign read_count = write_seen - read_pointer;$",
+            r"\1assign read_count = {write_seen[INDEX:2], 1'b0, write_seen[0]} - read_pointer;")],
+          "differs", {"DEPTH": 16, "START_ENTRIES": 5}, ["rtl/sync_bit.sv"]),
     Proof("cg_out_reset_every_cycle", "survivor 19: cg_out's enable with its reset term stuck at 0, every output "
           "compared in every cycle",
           [], "cg_out_miter.sv", [], "differs", {}, ["rtl/dsp_out.sv"]),
+    Proof("cg_rx_fifo_reset_and_write", "cg_rx_fifo's enable with its reset term and its memory_write term stuck at 0",
+          [], "cg_rx_fifo_miter.sv", [], "differs", {"WRITE_TERM": 0}, RX_FIFO_SOURCES),
 ]
 
 
