@@ -48,9 +48,10 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/route/$(DESIGN)_global.odb $(SRAM_LIBS) $
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/route/detail_route.log
 
-# Engineering change on the extracted detailed route: slew, capacitance,
-# setup and hold in both modes, and the changed nets routed again
-$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_TCL) flow/modes.tcl flow/macro_paths.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc FORCE
+# Engineering change on the extracted detailed route: the rx_clk port subtree,
+# repeaters, slew, capacitance, setup and hold in both modes, and the changed
+# nets routed again, in up to two rounds
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_TCL) flow/modes.tcl flow/macro_paths.tcl flow/extract.tcl flow/balance.tcl flow/eco.tcl flow/eco_round.tcl flow/eco_clock.tcl signoff/skew_schedule.csv constraints/func.sdc constraints/shift.sdc FORCE
 	$(content_stamp)
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256

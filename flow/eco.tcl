@@ -5,6 +5,8 @@ source flow/backend.tcl
 source flow/macro_paths.tcl
 source flow/extract.tcl
 source flow/modes.tcl
+source flow/balance.tcl
+source flow/eco_clock.tcl
 
 set_thread_count 12
 
@@ -57,6 +59,17 @@ proc report_electrical {file} {
     set in [open $file]
     puts [read $in]
     close $in
+    return [dict get $counts "max slew"]
+}
+
+# The worst setup (max) or hold (min) slack over the loaded corners
+proc worst_slack_of {kind} {
+    tee -quiet -variable report [list report_worst_slack -$kind -digits 3]
+    set numbers [regexp -all -inline {\-?[0-9]+\.[0-9]+} $report]
+    if {![llength $numbers]} {
+        error "eco: cannot read the worst slack from '$report'"
+    }
+    return [tcl::mathfunc::min {*}$numbers]
 }
 
 # Report clock pins over a slew at the slow corner, and the slowest
@@ -120,95 +133,145 @@ use_mode func
 read_corner_spefs $route_spef
 progress "reported the route before the change"
 
-lassign [layout_state] instances_before nets_before
-
-# Estimate the nets that the change makes or edits from placement, and keep
-# the extraction for the rest. Without a source the repairs timed new nets
-# without wire: in a trial on run r12's route, setup fell from +0.417 ns to
-# -0.375 ns once the change was routed and extracted.
-est::set_parasitics_src placement
-global_route -start_incremental
-
-# The clock tree is left as the tree stage built it. A trial on run r12's
-# route that split slow clock loads and balanced again on extracted delays
-# here moved core_clk's registers from 2.90 to 4.05 ns to 3.90 to 4.90 ns,
-# since balancing only adds delay, and left hold at ff 0.044 ns short. The
-# tree's misses are fixed in the tree stage.
-
-# Repair slew and capacitance with a little to spare, then setup at the slow
-# corner and hold at both. The hold margin covers the detours of the changed
-# nets' new route.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -max_iterations 200 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
-progress "repaired on the extracted parasitics"
-
-# Repair hold in shift mode. The tester clocks every domain from scan_clk,
-# so the crossings' flops and the ports get hold checks that the functional
-# mode leaves out.
-use_mode shift
-read_corner_spefs $route_spef
-estimate_changed_nets $nets_before
-repair_timing -hold -hold_margin 0.05 -verbose
-progress "repaired hold in shift mode"
-use_mode func
-read_corner_spefs $route_spef
-estimate_changed_nets $nets_before
-
-# Legalize the new and resized cells only, with every other cell locked
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $instances_before $name]
-            && [lindex [dict get $instances_before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Add repeaters on the extracted route. The resizer's repair finds the slew
+# misses on the extraction but buffers a net by its own wire estimate, which
+# sees no need on a long net that the router took on thin layers, and it
+# leaves clock nets alone. On run r13's route 114 of 329 pins stayed over
+# after its repair, half of them on clock nets (the trunk from the core_clk
+# mux to the root gates among them) and most of the rest on long two-pin nets
+# of the resizer's own buffers.
+#
+# Each net with a slow input pin gets a buffer on the line from its driver to
+# the slow pins' centroid, reach um before them and at least halfway, and
+# more buffers span um apart towards the driver, clock_span um on a clock
+# net, where each one adds its own delay to the sinks. On a clock net the buffer
+# takes every sink that lies near the slow ones, so that a leaf's registers
+# stay together. A clock pin counts as slow from clock_limit, since sign-off
+# holds clock pins to 150 ps at the typical corner, about 0.22 ns at the slow
+# one.
+proc pin_centre {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
     }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-if {[catch {detailed_placement} message]} {
-    puts "eco: detailed placement stopped: $::errorInfo"
-    error "eco: detailed placement stopped: $message"
-}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# Take the wires off every net whose pins changed, were added or moved
-lassign [layout_state] instances_after nets_after
-set moved {}
-dict for {name state} $instances_after {
-    if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne $state} {
-        dict set moved $name 1
+proc add_repeaters {signal_limit clock_limit reach span clock_span} {
+    set block [ord::get_db_block]
+    set_case_analysis 0 [get_ports scan_en]
+    set clock_nets [dict create]
+    foreach clock [all_clocks] {
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            dict set clock_nets [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+        }
     }
-}
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set name [$net getName]
-    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
-    if {!$touched} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $moved [[$iterm getInst] getName]]} {
-                set touched 1
-                break
+    # Slow pins by net
+    set slow [dict create]
+    tee -quiet -variable report {report_check_types -max_slew -violators -digits 3}
+    foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew]} {
+            set iterm [$block findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![$iterm isOutputSignal] && $slew > $signal_limit} {
+                dict lappend slow [[$iterm getNet] getName] $iterm
             }
         }
     }
-    if {$touched} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    foreach clock [all_clocks] {
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && [string is double $slew] && $slew > $clock_limit} {
+                set iterm [sta::sta_to_db_pin $pin]
+                dict lappend slow [[$iterm getNet] getName] $iterm
+            }
         }
-        incr rerouted
     }
-}
-puts "eco: [dict size $moved] cells new, resized or moved; $rerouted nets to route again"
+    set added 0
+    set skipped {}
+    dict for {name iterms} $slow {
+        set net [$block findNet $name]
+        set iterms [lsort -unique $iterms]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            lappend skipped $name
+            continue
+        }
+        set is_clock [expr {[$net getSigType] eq "CLOCK" || [dict exists $clock_nets $name]}]
+        lassign [pin_centre [list $driver]] driver_x driver_y
+        lassign [pin_centre $iterms] centre_x centre_y
+        if {$is_clock} {
+            # Every sink of the net within reach of the slow pins' centroid
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                lassign [pin_centre [list $iterm]] x y
+                if {abs($x - $centre_x) + abs($y - $centre_y) <= [ord::microns_to_dbu $reach]} {
+                    lappend loads $iterm
+                }
+            }
+            set loads [lsort -unique [concat $loads $iterms]]
+            lassign [pin_centre $loads] centre_x centre_y
+            set master sky130_fd_sc_hd__clkbuf_16
+        } else {
+            set loads $iterms
+            set master sky130_fd_sc_hd__buf_16
+        }
+        set distance [ord::dbu_to_microns [expr {round(abs($centre_x - $driver_x) + abs($centre_y - $driver_y))}]]
+        set load_count [expr {[llength [$net getITerms]] - 1}]
+        if {$distance < 60.0 && [llength $loads] == [llength [$net getITerms]] - 1} {
+            # The driver stands among its loads: a buffer gets the strongest
+            # drive of its kind, and any other driver is left as it is
+            set inst [$driver getInst]
+            set old [[$inst getMaster] getName]
+            if {$old ne $master && [regexp {__(clk)?buf_[0-9]+$} $old]} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                puts "eco: $name: driver [$inst getName] resized from $old to $master, [llength $loads] loads among it"
+            } else {
+                lappend skipped "$name (driver $old among its [llength $loads] loads)"
+            }
+            continue
+        }
+        set fraction [expr {$distance > 0 ? max(0.5, 1.0 - $reach / $distance) : 1.0}]
+        set x [ord::dbu_to_microns [expr {round($driver_x + ($centre_x - $driver_x) * $fraction)}]]
+        set y [ord::dbu_to_microns [expr {round($driver_y + ($centre_y - $driver_y) * $fraction)}]]
+        incr added
+        insert_buffer -load_pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
+            -buffer_cell $master -location [list $x $y] -buffer_name eco_repeater_$added -net_name eco_repeater_net_$added
 
+        # Chain more repeaters back towards the driver, span um apart, while
+        # the wire ahead of the last one is longer than span
+        set repeater [[[lindex $loads 0] getNet] getFirstOutput]
+        set chained 0
+        while {$repeater ne "NULL"} {
+            set input [[$repeater getInst] findITerm A]
+            lassign [pin_centre [list $input]] input_x input_y
+            set ahead [ord::dbu_to_microns [expr {round(abs($input_x - $driver_x) + abs($input_y - $driver_y))}]]
+            set step [expr {$is_clock ? $clock_span : $span}]
+            if {$ahead <= $step} {
+                break
+            }
+            set fraction [expr {1.0 - $step / $ahead}]
+            set x [ord::dbu_to_microns [expr {round($driver_x + ($input_x - $driver_x) * $fraction)}]]
+            set y [ord::dbu_to_microns [expr {round($driver_y + ($input_y - $driver_y) * $fraction)}]]
+            incr chained
+            insert_buffer -load_pins [get_pins "[[$repeater getInst] getName]/A"] -buffer_cell $master -location [list $x $y] \
+                -buffer_name eco_repeater_${added}_$chained -net_name eco_repeater_net_${added}_$chained
+            set repeater [[$input getNet] getFirstOutput]
+        }
+        puts [format "eco: repeater %d on %s%s: %d of %d loads, %.0f um from the driver, %d more towards the driver" \
+            $added $name [expr {$is_clock ? " (clock)" : ""}] [llength $loads] $load_count $distance $chained]
+    }
+    foreach name $skipped {
+        puts "eco: no repeater on $name"
+    }
+    unset_case_analysis [get_ports scan_en]
+    puts "eco: $added repeaters on [dict size $slow] nets with slow pins"
+    return $added
+}
 # Gcell lines strictly inside the span from low to high
 proc lines_inside {lines low high} {
     set inside {}
@@ -238,7 +301,7 @@ proc cut_on_own_pin {net grid_x grid_y} {
     if {![llength $crossings]} {
         return 0
     }
-    set decoder [odb::dbWireDecoder]
+    set decoder $::wire_decoder
     $decoder begin [$net getWire]
     while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
         if {$op != $odb::dbWireDecoder_POINT_EXT} {
@@ -263,19 +326,6 @@ proc cut_on_own_pin {net grid_x grid_y} {
 # every access point of the pin lies before the line. A reset wire cut on the
 # line over that bar stops the route in the worker beyond it (DRT-1231), on a
 # net that the change never touched.
-set grid [$block getGCellGrid]
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-set cut_nets {}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL" && [cut_on_own_pin $net $grid_x $grid_y]} {
-        odb::dbWire_destroy [$net getWire]
-        lappend cut_nets [$net getName]
-    }
-}
-puts "eco: [llength $cut_nets] kept nets cut on a gcell line over their own pins, to route again: [lrange $cut_nets 0 9]"
-global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion.rpt
-
 # Route the change. When a pin has no access point the router stops
 # (DRT-1231): the wires of that pin's net are taken off and the route runs
 # again, up to four times.
@@ -302,40 +352,30 @@ proc route_change {drc_file} {
     error "eco: the detailed route stopped on pins without an access point five times"
 }
 
-route_change $eco_dir/drc.rpt
-progress "routed the change"
+set wire_decoder [odb::dbWireDecoder]
 
-# Repair the antennas that the new wires show, and route again
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
-    route_change $eco_dir/drc.rpt
-    incr rounds
+# Change, route and extract in rounds. The first round moves the rx_clk port
+# subtree, adds repeaters and repairs, and a second round adds repeaters and
+# repairs again on the first round's extraction when a hold, setup, slew or
+# clock-pin slew miss is left.
+# In a trial on run r13's route the first round left nine hold misses at ff
+# of up to 0.036 ns, on registers whose clock the change had moved.
+set spef_prefix $route_spef
+for {set round 1} {$round <= 2} {incr round} {
+    if {$round == 2} {
+        foreach name {slack slack_shift electrical electrical_shift clock_arrivals hold_buffers macro_paths antennas} {
+            file rename -force $eco_dir/$name.txt $eco_dir/${name}_round1.txt
+        }
+        file rename -force $eco_dir/drc.rpt $eco_dir/drc_round1.rpt
+        set spef_prefix $eco_dir/$design
+    }
+    if {[catch {source flow/eco_round.tcl} message]} {
+        puts "eco: round $round stopped: $::errorInfo"
+        error "eco: round $round stopped: $message"
+    }
+    puts [format "eco: round %d: setup %.3f ns, hold %.3f ns, %d slew misses, %d clock pins over 0.2 ns" \
+        $round $setup_slack $hold_slack $slew_misses $clock_misses]
+    if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $clock_misses == 0} {
+        break
+    }
 }
-check_antennas -report_file $eco_dir/antennas.txt
-set violations [drt::detailed_route_num_drvs]
-puts "eco: $violations detailed-route violations"
-if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
-}
-
-# Save before extracting, which drops the router's patches from the database
-write_db $eco_dir/$design.odb
-progress "wrote $eco_dir/$design.odb"
-
-# Time the result on fresh extraction, in both modes
-extract_corners $eco_dir/$design
-read_corner_spefs $eco_dir/$design
-report_slack_table $eco_dir/slack.txt
-report_electrical $eco_dir/electrical.txt
-report_clock_pin_slew 0.2
-report_macro_paths $eco_dir/macro_paths.txt
-report_clock_arrivals $eco_dir/clock_arrivals.txt
-report_hold_buffers $eco_dir/hold_buffers.txt
-report_design_area
-use_mode shift
-read_corner_spefs $eco_dir/$design
-report_slack_table $eco_dir/slack_shift.txt
-report_electrical $eco_dir/electrical_shift.txt
-
-progress "timed the change"

@@ -1,0 +1,155 @@
+# Herat-SAR engineering change, one round
+
+lassign [layout_state] instances_before nets_before
+
+# The change is tracked by an incremental global route. No parasitics source
+# is set yet, so that the edits below and the first repair read the
+# extraction for every net they leave alone (EST-0027 says so); the nets
+# that they make or edit are estimated from placement before timing repair.
+global_route -start_incremental
+
+# Bring the rx_clk port registers to their domain's mean on the first round
+if {$round == 1} {
+    balance_subtree_mean rx_clk rx_clk_ungated_buffer cg_rx_fifo_u_gate_buffer 0.15
+}
+add_repeaters 0.45 0.19 250 600 800
+
+# Keep the repairs off the clock trees. In a trial on run r13's route the
+# slew repair put a buf_16 on a leaf net of cg_rx, which delayed its
+# registers by 0.35 ns.
+set_dont_touch [get_nets [clock_network_nets]]
+
+# Repair slew and capacitance with a little to spare on the extraction, then
+# setup at the slow corner and hold at both, with the nets that the change
+# made or edited estimated from placement. Without a source for those the
+# repairs timed new nets without wire: in a trial on run r12's route, setup
+# fell from +0.417 ns to -0.375 ns once the change was routed and extracted.
+# The hold margin covers the detours of the changed nets' new route.
+repair_design -slew_margin 10 -cap_margin 10
+estimate_changed_nets $nets_before
+repair_timing -setup -repair_tns 100 -max_iterations 200 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+progress "round $round: repaired on the extracted parasitics"
+
+# Repair hold in shift mode. The tester clocks every domain from scan_clk,
+# so the crossings' flops and the ports get hold checks that the functional
+# mode leaves out.
+use_mode shift
+read_corner_spefs $spef_prefix
+estimate_changed_nets $nets_before
+repair_timing -hold -hold_margin 0.05 -verbose
+progress "round $round: repaired hold in shift mode"
+use_mode func
+read_corner_spefs $spef_prefix
+estimate_changed_nets $nets_before
+unset_dont_touch [get_nets [clock_network_nets]]
+
+# Legalize the new and resized cells only, with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $instances_before $name]
+            && [lindex [dict get $instances_before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+if {[catch {detailed_placement} message]} {
+    puts "eco: detailed placement stopped: $::errorInfo"
+    error "eco: detailed placement stopped: $message"
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Take the wires off every net whose pins changed, were added or moved
+lassign [layout_state] instances_after nets_after
+set moved {}
+dict for {name state} $instances_after {
+    if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne $state} {
+        dict set moved $name 1
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $moved [[$iterm getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {$touched} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+}
+puts "eco: round $round: [dict size $moved] cells new, resized or moved; $rerouted nets to route again"
+
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set cut_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [cut_on_own_pin $net $grid_x $grid_y]} {
+        odb::dbWire_destroy [$net getWire]
+        lappend cut_nets [$net getName]
+    }
+}
+puts "eco: [llength $cut_nets] kept nets cut on a gcell line over their own pins, to route again: [lrange $cut_nets 0 9]"
+global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion.rpt
+
+route_change $eco_dir/drc.rpt
+progress "round $round: routed the change"
+
+# Repair the antennas that the new wires show, and route again
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
+    route_change $eco_dir/drc.rpt
+    incr rounds
+}
+check_antennas -report_file $eco_dir/antennas.txt
+set violations [drt::detailed_route_num_drvs]
+puts "eco: $violations detailed-route violations"
+if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+}
+
+# Save before extracting, which drops the router's patches from the database
+write_db $eco_dir/$design.odb
+progress "wrote $eco_dir/$design.odb"
+
+# Time the result on fresh extraction, in both modes
+extract_corners $eco_dir/$design
+read_corner_spefs $eco_dir/$design
+report_slack_table $eco_dir/slack.txt
+set slew_misses [report_electrical $eco_dir/electrical.txt]
+set clock_misses [report_clock_pin_slew 0.2]
+set setup_slack [worst_slack_of max]
+set hold_slack [worst_slack_of min]
+report_macro_paths $eco_dir/macro_paths.txt
+report_clock_arrivals $eco_dir/clock_arrivals.txt
+report_hold_buffers $eco_dir/hold_buffers.txt
+report_design_area
+use_mode shift
+read_corner_spefs $eco_dir/$design
+report_slack_table $eco_dir/slack_shift.txt
+incr slew_misses [report_electrical $eco_dir/electrical_shift.txt]
+set hold_slack [expr {min($hold_slack, [worst_slack_of min])}]
+use_mode func
+read_corner_spefs $eco_dir/$design
+
+progress "round $round: timed the change"
