@@ -137,14 +137,15 @@ progress "reported the route before the change"
 # misses on the extraction but buffers a net by its own wire estimate, which
 # sees no need on a long net that the router took on thin layers, and it
 # leaves clock nets alone. On run r13's route 114 of 329 pins stayed over
-# after its repair, half of them on clock nets (the trunk from the core_clk
-# mux to the root gates among them) and most of the rest on long two-pin nets
-# of the resizer's own buffers.
+# after its repair, 68 of them on clock nets (the trunk from the core_clk mux
+# to the root gates among them) and the other 46 on nets of the resizer's own
+# buffers, most of them long two-pin nets.
 #
 # Each net with a slow input pin gets a buffer on the line from its driver to
 # the slow pins' centroid, reach um before them and at least halfway, and
-# more buffers span um apart towards the driver, clock_span um on a clock
-# net, where each one adds its own delay to the sinks. On a clock net the buffer
+# more buffers span um apart towards the driver. A clock net longer than
+# clock_span gets as few buffers as keep each piece within it, evenly apart,
+# since each one delays every sink below it. On a clock net the buffer
 # takes every sink that lies near the slow ones, so that a leaf's registers
 # stay together. A clock pin counts as slow from clock_limit, since sign-off
 # holds clock pins to 150 ps at the typical corner, about 0.22 ns at the slow
@@ -236,14 +237,18 @@ proc add_repeaters {signal_limit clock_limit reach span clock_span} {
             continue
         }
         set fraction [expr {$distance > 0 ? max(0.5, 1.0 - $reach / $distance) : 1.0}]
+        if {$is_clock && $distance > $clock_span} {
+            set fraction [expr {1.0 - 1.0 / ceil($distance / $clock_span)}]
+        }
         set x [ord::dbu_to_microns [expr {round($driver_x + ($centre_x - $driver_x) * $fraction)}]]
         set y [ord::dbu_to_microns [expr {round($driver_y + ($centre_y - $driver_y) * $fraction)}]]
         incr added
         insert_buffer -load_pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
             -buffer_cell $master -location [list $x $y] -buffer_name eco_repeater_$added -net_name eco_repeater_net_$added
 
-        # Chain more repeaters back towards the driver, span um apart, while
-        # the wire ahead of the last one is longer than span
+        # Chain more repeaters back towards the driver while the wire ahead of
+        # the last one is longer than span, or clock_span on a clock net, where
+        # they stand evenly apart
         set repeater [[[lindex $loads 0] getNet] getFirstOutput]
         set chained 0
         while {$repeater ne "NULL"} {
@@ -251,10 +256,10 @@ proc add_repeaters {signal_limit clock_limit reach span clock_span} {
             lassign [pin_centre [list $input]] input_x input_y
             set ahead [ord::dbu_to_microns [expr {round(abs($input_x - $driver_x) + abs($input_y - $driver_y))}]]
             set step [expr {$is_clock ? $clock_span : $span}]
-            if {$ahead <= $step} {
+            if {$ahead <= $step * 1.01} {
                 break
             }
-            set fraction [expr {1.0 - $step / $ahead}]
+            set fraction [expr {$is_clock ? 1.0 - 1.0 / ceil($ahead / $clock_span) : 1.0 - $span / $ahead}]
             set x [ord::dbu_to_microns [expr {round($driver_x + ($input_x - $driver_x) * $fraction)}]]
             set y [ord::dbu_to_microns [expr {round($driver_y + ($input_y - $driver_y) * $fraction)}]]
             incr chained

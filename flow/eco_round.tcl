@@ -2,17 +2,23 @@
 
 lassign [layout_state] instances_before nets_before
 
-# The change is tracked by an incremental global route. No parasitics source
-# is set yet, so that the edits below and the first repair read the
-# extraction for every net they leave alone (EST-0027 says so); the nets
-# that they make or edit are estimated from placement before timing repair.
+# Track the change by an incremental global route. Every net that the edits
+# leave alone keeps its extracted parasitics, and the nets that they make or
+# edit are estimated from placement.
 global_route -start_incremental
 
 # Bring the rx_clk port registers to their domain's mean on the first round
 if {$round == 1} {
     balance_subtree_mean rx_clk rx_clk_ungated_buffer cg_rx_fifo_u_gate_buffer 0.15
 }
-add_repeaters 0.45 0.19 250 600 800
+add_repeaters 0.45 0.19 250 600 900
+
+# Estimate the nets that the edits made from placement before the repairs,
+# which otherwise size their buffers for nets without wire. In a trial on
+# run r13's route without this, the slew repair left a buffer driving 0.19 pF
+# against its limit of 0.081 pF, and a scan enable tree buffer saw 3.5 ns of
+# slew.
+estimate_changed_nets $nets_before
 
 # Keep the repairs off the clock trees. In a trial on run r13's route the
 # slew repair put a buf_16 on a leaf net of cg_rx, which delayed its
