@@ -121,6 +121,11 @@ proc estimate_changed_nets {nets_before} {
     puts "eco: $count changed nets estimated from placement"
 }
 
+# Estimate the nets that the round has changed so far
+proc estimate_edits {} {
+    estimate_changed_nets $::nets_before
+}
+
 # Report the route as it stands, in both modes
 report_slack_table $eco_dir/slack_before.txt
 report_electrical $eco_dir/electrical_before.txt
@@ -360,7 +365,7 @@ proc route_change {drc_file} {
 set wire_decoder [odb::dbWireDecoder]
 
 # Change, route and extract in rounds. The first round moves the rx_clk port
-# subtree, adds repeaters and repairs, and a second round adds repeaters and
+# subtree, adds repeaters, balances core_clk and repairs, and a second round adds repeaters and
 # repairs again on the first round's extraction when a hold, setup, slew or
 # clock-pin slew miss is left.
 # In a trial on run r13's route the first round left nine hold misses at ff

@@ -13,12 +13,26 @@ if {$round == 1} {
 }
 add_repeaters 0.45 0.19 250 600 900
 
+# Balance core_clk on the first round, to 4.0 ns of insertion delay less
+# 0.1 ns and a window of 0.6 ns without derates where the regions allow it
+if {$round == 1} {
+    estimate_edits
+    set core_roots {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(cg_\w+_u_gate_buffer|core_clk_ungated_buffer)(_region_\d+)?$} [$inst getName]]} {
+            lappend core_roots $inst
+        }
+    }
+    balance_on_extraction core_clk $core_roots [expr {4.0 * 1.05 - 0.1}] 0.15 [expr {0.6 * 1.05}] \
+        [read_skew_schedule signoff/skew_schedule.csv] estimate_edits
+}
+
 # Estimate the nets that the edits made from placement before the repairs,
 # which otherwise size their buffers for nets without wire. In a trial on
 # run r13's route without this, the slew repair left a buffer driving 0.19 pF
 # against its limit of 0.081 pF, and a scan enable tree buffer saw 3.5 ns of
 # slew.
-estimate_changed_nets $nets_before
+estimate_edits
 
 # Keep the repairs off the clock trees. In a trial on run r13's route the
 # slew repair put a buf_16 on a leaf net of cg_rx, which delayed its
