@@ -1434,6 +1434,13 @@ its latest sink arrived at 4.727 ns. *Run r12: closure on the changed RTL* and *
 clocks and the engineering change stage* give the tables by root of the tree above: run r13's latest sink arrives
 at 4.310 ns, in the ungated registers' subtree, whose own spread is 0.93 ns.
 
+The engineering change stage works on the extracted route. It delays the ungated ``rx_clk`` subtree until its mean
+is within 0.15 ns of the FIFO subtree's, because the link's port registers sit in it. It puts repeaters on clock
+nets whose pins are slow, as few as keep each piece of a long net within 900 um. It then balances ``core_clk``: a
+region whose latest register ends after 4.1 ns (with the 5% derate) sheds buffers of the delay chain ahead of it,
+and a leaf whose registers all arrive before a 0.63 ns window gets a ``clkbuf_2`` ahead of its driver. On run r14
+that left the registers at 3.437 to 4.390 ns without derates.
+
 Scheduled offsets
 ~~~~~~~~~~~~~~~~~
 

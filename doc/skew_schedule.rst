@@ -183,3 +183,11 @@ port 0 pins measure +0.017 and +0.103 ns (planned +0.2) and the ``rbuf`` port 1 
 the ``rbuf`` reads +2.926 ns. ``core_clk`` skew aside from the offsets is 1.081 ns with its latest sink at
 4.306 ns, set by the ungated registers' subtree, not by the offsets (see *Run r13: power-up clear, fed SRAM clocks
 and the engineering change stage*).
+
+Run r14 keeps r13's tree and balances ``core_clk`` again in the engineering change stage, on the extracted route.
+That stage also puts repeaters on the long feeds to the SRAM clock pins, and each one delays its pin. On r14's
+final layout at ss_100C_1v60 without on-chip variation the ``rbuf`` port 1 pins measure -0.425 to -1.087 ns
+(planned -1.0) and the ``ctx`` port 0 pins +0.321 and +0.671 ns (planned +0.2). The ``rbuf`` pins of ``b0_hi`` and
+``b2_hi`` came 0.5 ns later than planned, and their reads still have +2.977 ns on the stage's extraction. The
+``ctx`` writes have +0.183 ns there. ``core_clk`` skew aside from the offsets is 0.953 ns, with its latest register
+at 4.390 ns (see *Run r14: the engineering change stage on the extraction*).

@@ -151,7 +151,18 @@ estimate. r01, r02 and r04 ran flow scripts ahead of their first commit, on the 
      - 719,635 routed
      - core_clk 4.310 / 1.085, reg_clk 3.023 / 0.378, rx_clk 2.893 / 0.665, tx_clk 3.258 / 0.450 (project check on
        the final layout, no OCV)
+   * - r14, engineering change stage on the extraction, on r13's route
+     - f860a85 for the stage (r13's flow and RTL up to the detailed route), 159e0b4 for ``make signoff``
+     - GDS and views, then the whole sign-off run
+     - +0.183 at sign-off
+     - 0
+     - +0.041 at sign-off
+     - 0
+     - 0 router violations, 0 antenna; DRC and LVS pass
+     - 723,280 routed
+     - core_clk 4.398 / 0.953, reg_clk 3.090 / 0.446, rx_clk 3.315 / 0.588, tx_clk 3.257 / 0.444 (project check on
+       the final layout, no OCV)
 
 Records: `r01 and r02 <r01_synthesis.rst>`_, `r03 and r05 <r03_place.rst>`_, `r04 <r04_backend_trial.rst>`_,
 `r06 and r07 <r06_edge_rows.rst>`_, `r08 and r09 <r08_frozen_netlist.rst>`_, `r10 <r10_skew_schedule.rst>`_, `r11 <r11_moves_before_route.rst>`_ (with `antennas <r11_antennas.rst>`_,
-`idle power <r11_idle_power.rst>`_ and `views <r11_views.rst>`_), `r12 <r12_closure.rst>`_, `r13 <r13_closure.rst>`_.
+`idle power <r11_idle_power.rst>`_ and `views <r11_views.rst>`_), `r12 <r12_closure.rst>`_, `r13 <r13_closure.rst>`_, `r14 <r14_closure.rst>`_.

@@ -8,33 +8,33 @@ clocks plus scan. The specification is [doc/plan.rst](doc/plan.rst), the ports a
 [doc/interface.rst](doc/interface.rst), [doc/integration.rst](doc/integration.rst) covers placing the block in
 the chip, and [doc/skew_schedule.rst](doc/skew_schedule.rst) gives the clock offsets and balancing.
 
-![Routed design, run r13](runs/r13_layout.png)
+![Routed design, run r14](runs/r14_layout.png)
 
-**Status: not signed off.** The latest sign-off run (`make signoff` from a clean checkout at commit 3dd5bf6, on run
-r13, whose flow is that of commit 1c7ece9 and whose RTL is that of commit 6c1a214) ends SIGNOFF OPEN: 25 checks
-pass, and clocks, electrical and mutants fail on items that stand in the pending list. Setup and hold meet in both
-modes at all three corners, and DRC, LVS, IR drop, crossings, placement, equivalence, gate-level simulation and
-the bench pass. The project's clock check misses the `core_clk` skew and insertion targets. Each figure names the
-run in [runs/](runs/README.rst) that made it, and *Run r13: power-up clear, fed SRAM clocks and the engineering
-change stage* gives the record.
+**Status: not signed off.** The latest sign-off run (`make signoff` from a clean checkout at commit 159e0b4, on run
+r14, which keeps run r13's layout through the detailed route and runs the engineering change stage of commit
+f860a85) ends SIGNOFF OPEN: 27 checks pass, and electrical fails on 28 slow pins at ss that stand in the pending
+list. Setup and hold meet in both modes at all three corners, and DRC, LVS, IR drop, clocks, mutants, crossings,
+placement, equivalence, gate-level simulation and the bench pass. The project's clock check misses the `core_clk`
+skew and insertion targets. Each figure names the run in [runs/](runs/README.rst) that made it, and *Run r14: the
+engineering change stage on the extraction* gives the record.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, 256-byte segment at the link | 34 cycles | 34 | bench `+test=workload`, r13 sign-off, 3dd5bf6 |
-| latency, last beat to first DSP beat | 13 core cycles | 11 | bench `+test=latency`, r13 sign-off, 3dd5bf6 |
-| cells (planned 37,000, `NUM_CLASSES` 4 to 12) | 74,000 at most | 56,039 synthesized | r13, 1c7ece9 |
-| outline from 45% starting utilization, frozen netlist | 1.5:1 at most | core 3211.26 x 2143.36 um, 1.498 (frozen at r08); 45.5% with r13's netlist | r13, 1c7ece9 |
-| setup, routed, sign-off extraction | WNS 0 | met in both modes at every corner; worst +0.043 ns (func, ss, a `ctx_lo` write) | r13 sign-off, 3dd5bf6 |
-| hold, routed, sign-off extraction | 0 | met in both modes at every corner; worst +0.060 ns (ff, both modes) | r13 sign-off, 3dd5bf6 |
-| skew within a domain, aside from offsets | 0.7 ns | project clock check at ss: `core_clk` 1.085 ns (miss), `reg_clk` 0.378, `rx_clk` 0.665, `tx_clk` 0.450; r12: 1.155, 0.178, 0.474, 0.195; r11: 1.335, 0.722, 0.368, 0.501 | r13, 3dd5bf6 |
-| `core_clk` insertion delay | 4.0 ns | 4.310 ns (miss, by the project check), mean 3.697 ns; r12: 4.052 ns; r11: 4.727 ns | r13, 3dd5bf6 |
-| scheduled offsets | 1.5 ns each | `rbuf` port 1 clocks planned -1.0 ns, measured -0.856 to -1.085 ns; `ctx` port 0 clocks planned +0.2 ns, measured +0.012 and +0.104 ns | r13, 3dd5bf6 |
-| hold buffers | under 8% of cell area | 415 buffers, 4,154 um2, 0.58% of 719,635 um2 | r13, 3dd5bf6 |
-| idle standard-cell power | 15% of full load | 6.2% (3.111 mW against 49.991 mW, workload windows, final netlist at tt); r12: 5.6%; r11: 24.8% | r13, 3dd5bf6 |
-| static IR drop per rail | 3% | 0.50% on VDD (8.93 mV), 0.49% on VSS (8.85 mV) | r13 sign-off, 3dd5bf6 |
-| signals on met1 to met4, met5 for power | met4 top | routed on met1 to met4, 4.22 m of wire, no router violation | r13, 1c7ece9 |
-| coverage, lines and branches | 90% each | 99.0% and 96.9% | r13 sign-off, 3dd5bf6 |
-| mutants | 26 of 30, 14 of 20 | 25 of 30 (open, a tool row: two survivors proved equivalent by `make proofs`), 14 of 20 | r13 sign-off, 3dd5bf6 |
+| throughput, 256-byte segment at the link | 34 cycles | 34 | bench `+test=workload`, r14 sign-off, 159e0b4 |
+| latency, last beat to first DSP beat | 13 core cycles | 11 | bench `+test=latency`, r14 sign-off, 159e0b4 |
+| cells (planned 37,000, `NUM_CLASSES` 4 to 12) | 74,000 at most | 56,039 synthesized | r13, 1c7ece9 (r14 keeps its netlist) |
+| outline from 45% starting utilization, frozen netlist | 1.5:1 at most | core 3211.26 x 2143.36 um, 1.498 (frozen at r08); 45.5% with r13's netlist | r14, f860a85 |
+| setup, routed, sign-off extraction | WNS 0 | met in both modes at every corner; worst +0.183 ns (func, ss, a `ctx_hi` write) | r14 sign-off, 159e0b4 |
+| hold, routed, sign-off extraction | 0 | met in both modes at every corner; worst +0.041 ns (ff, both modes) | r14 sign-off, 159e0b4 |
+| skew within a domain, aside from offsets | 0.7 ns | project clock check at ss: `core_clk` 0.953 ns (miss), `reg_clk` 0.446, `rx_clk` 0.588, `tx_clk` 0.444; r13: 1.085, 0.378, 0.665, 0.450; r12: 1.155, 0.178, 0.474, 0.195; r11: 1.335, 0.722, 0.368, 0.501 | r14, f860a85 |
+| `core_clk` insertion delay | 4.0 ns | 4.398 ns at the scheduled `ctx_lo` port 0 pin and 4.390 ns at the latest register (miss, by the project check), mean 3.727 ns; r13: 4.310 ns; r12: 4.052 ns; r11: 4.727 ns | r14, f860a85 |
+| scheduled offsets | 1.5 ns each | `rbuf` port 1 clocks planned -1.0 ns, measured -0.425 to -1.087 ns; `ctx` port 0 clocks planned +0.2 ns, measured +0.321 and +0.671 ns | r14, f860a85 |
+| hold buffers | under 8% of cell area | 463 buffers, 4,624 um2, 0.64% of 723,280 um2 | r14, f860a85 |
+| idle standard-cell power | 15% of full load | 6.4% (3.241 mW against 50.652 mW, workload windows, final netlist at tt); r13: 6.2%; r11: 24.8% | r14, f860a85 |
+| static IR drop per rail | 3% | 0.50% on VDD (8.94 mV), 0.49% on VSS (8.86 mV) | r14 sign-off, 159e0b4 |
+| signals on met1 to met4, met5 for power | met4 top | routed on met1 to met4, no router violation | r14, f860a85 |
+| coverage, lines and branches | 90% each | 99.0% and 96.9% | r14 sign-off, 159e0b4 |
+| mutants | 26 of 30, 14 of 20 | 26 of 30 (survivors 3, 11 and 15 proved equivalent by `make proofs`), 14 of 20 | r14 sign-off, 159e0b4 |
 
 Every SRAM figure rests on the kit's typical-only SRAM model and is an estimate.
 
@@ -50,7 +50,7 @@ Rumur (Debian package `rumur`) runs the protocol models.
 | `make bench` | the testbench's twelve runs (the resets run twice, once with synchronizer jitter) through `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement, each saved under `build/herat_sar/STAGE/` |
 | `make route` | scan chains, clock tree, global and detailed routing |
-| `make eco` | the engineering change stage on the extracted detailed route: slew, capacitance, setup and hold in both modes, and the changed nets routed again; `make finish` runs it first |
+| `make eco` | the engineering change stage on the extracted detailed route: the `rx_clk` port subtree brought to its domain's mean, repeaters on slow nets, `core_clk` balanced on the extraction, slew, capacitance, setup and hold repaired in both modes, and the changed nets routed again, in up to two rounds; `make finish` runs it first |
 | `make finish views` | fill, final database, netlists with and without supply pins, LEF, GDS and picture; SPEF, SDC and Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, one corner a session (`make -j3 views` runs the three side by side); the hold-buffer report by clock and mode |
 | `make views-check` | reads every view back and compares its timing with the sign-off run's |
 | `make signoff` | all of the above from the committed files, then the whole `signoff run` and the project's own checks side by side; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
@@ -86,41 +86,40 @@ The bench's synchronizer jitter (`tb/sync_jitter.sv`, simulation only) was added
 ## Closed and open
 
 Closed: the specification, interface, integration and review documents, the reference model and the two Murphi
-models, the RTL, the testbench (twelve runs passing, coverage 99.0% of lines and 96.9% of branches), the
-constraints for both modes, the flow from synthesis to GDS with the engineering change stage and the hand-off
-views, the floorplan on the frozen outline, the scan chains, the project's own checks with their bad inputs, and
-CI. On run r13 setup and hold meet at sign-off in both modes at every corner, and design, size, bench, coverage,
-structure, equiv, antenna, gatesim, crossings, grid, placement, parasitics, slack, corners, macros, power,
-constrained, exceptions, sdc, ir, routing, rtl, lvs and drc pass. The project's checks on r13: all eight scan
-chains flush, no control output is unknown after reset, hold buffers are 0.58% of the cell area, idle power is
-6.2% of full load, the outline and the feed points pass, the eight scheduled offsets are within 1.5 ns, and the
-mutant proofs hold. The power-up test passes 200 of 200 random draws, and its overlap and stuck-FIFO cases pass.
-Since r12 the power-up hang, the crossings and tap failures of the release run, the `core_clk` and shift-mode
-port-register windows, and the SRAM clock slew are fixed, and the engineering change stage is in the chain.
+models, the RTL, the testbench (twelve runs passing, coverage 99.0% of lines and 96.9% of branches), the constraints for both modes, the
+flow from synthesis to GDS with the engineering change stage and the hand-off views, the floorplan on the frozen
+outline, the scan chains, the project's own checks with their bad inputs, and CI. On run r14 setup and hold meet
+at sign-off in both modes at every corner, and every sign-off check passes but electrical (design, size, structure, bench, equiv, coverage, antenna, gatesim, mutants, crossings, grid, macros, placement, power, parasitics, slack, corners, ir, exceptions, constrained, clocks, sdc, routing, lvs, rtl, drc and goals). The
+project's checks on r14: all eight scan chains flush, no control output is unknown after reset, hold buffers are
+0.64% of the cell area, idle power is 6.4% of full load, the outline and the feed points pass, the eight scheduled
+offsets are within 1.5 ns, and the mutant proofs hold. The power-up test passes 200 of 200 random draws, and its
+overlap and stuck-FIFO cases pass. Since r13 the clock-pin slew at tt, the `rx_clk` port-register window and the
+mutant score are closed, and the slew misses fell from 111 pins at ss, 13 at tt and 10 at ff to 28 at ss alone.
 
-Open, each in [signoff/pending](signoff/pending) with its figure, or named here. The `core_clk` tree, the clock
-slew and the signal slew have had three attempts (r11, r12 and r13), each with its record in [runs/](runs/README.rst).
+Open, each in [signoff/pending](signoff/pending) with its figure, or named here. The `core_clk` tree and the signal
+slew have had four attempts (r11 to r14), each with its record in [runs/](runs/README.rst).
 
-* `core_clk` skew 1.085 ns against 0.7 and insertion delay 4.310 ns against 4.0, by the project's check on r13's
-  final layout (r12: 1.155 and 4.052; r11: 1.335 and 4.727). The ungated registers' subtree lies all over the die
-  with 0.93 ns of spread inside it, which balancing by subtree root cannot mend, and the tree stage delayed it by
-  0.5 ns on estimated wires.
-* Clocks in sign-off: 25 of 9,543 clock pins over 150 ps of slew at tt (worst 212 ps; r12: 151 pins up to 324 ps;
-  r11: 498), and 14 of 87 `rx_clk` port registers more than 0.5 ns from the mean (new in r13).
-* Slew: 111 pins over 0.5 ns at ss, 13 at tt and 10 at ff (r12: 254, 40, 10). The engineering change stage repairs
-  them on placement estimates of the nets that it changes and reports none left; its route's extraction shows
-  these.
-* Mutants: 25 of 30 in the all draw against 26. The sign-off proof ends undecided on survivors 3 and 11 under a
-  fixed 20 s CPU limit that `patience` does not raise; `make proofs` proves them equivalent, which leaves 25 of 28.
-  Survivor 4, in the new power-up clear, is one that no test at the ports can see (design review, Fifth review).
-  This is a tool row in the pending list.
-* Antennas: the global route's first round finds 1,013 nets over the rule on r13 (r12: 904, r11: 1,062), mended by
-  546 jumpers and 2,387 diodes. *Run r11: antennas, layer use and congestion on the global route* gives the cause;
-  no layer change has been tried since.
+* `core_clk` skew 0.953 ns against 0.7 and insertion delay 4.398 ns against 4.0, by the project's check on r14's
+  final layout (r13: 1.085 and 4.310; r12: 1.155 and 4.052; r11: 1.335 and 4.727). The engineering change stage
+  balanced the domain on the extraction after its first round (3.608 to 4.419 ns with the 5% derate), but the
+  latest regions have no delay chain to shed, and the clock repeaters of its second round moved some leaves later.
+* Slew: 28 pins over 0.5 ns at ss, none at tt or ff, all on two clock tree nets that each drive 12 or 13 leaf
+  buffers. Splitting them needs a second driver, which the engineering change stage does not make yet.
+* The engineering change stage stopped twice in seven starts on a Tcl error that names a variable set just before
+  (*Run r14: the engineering change stage on the extraction*, Trials). The cause was not found, and `make eco` may
+  stop the same way; it prints the Tcl stack when it does.
+* Antennas: the global route's first round finds 1,013 nets over the rule on r13's route, which r14 keeps (r12:
+  904, r11: 1,062), mended by 546 jumpers and 2,387 diodes. *Run r11: antennas, layer use and congestion on the
+  global route* gives the cause; no layer change has been tried since.
 * A torn FIFO entry or register read at an asynchronous reset assertion is possible (fourth review, case 7). It
   needs an RTL change.
 * The bench's jitter moves every bit of a pointer alike, so a pointer jump that crosses bit by bit is not simulated,
-  and three scratch mutations of the flush terms were caught by no run.
+  and three scratch mutations of the flush terms were caught by no run. Survivor 4 of the mutant draw, in the
+  power-up clear, is one that no test at the ports can see (design review, Fifth review), and the coverage of the
+  bench's chain joins on every cell of the receive buffer rests on the order in which two releases in one cycle
+  return to the free list, which the specification leaves free; no coverage point checks it.
+* The sign-off proof of a mutant runs under a fixed 20 s CPU limit that `patience` does not raise (tried again with
+  signoff 1.6d), so it counts no survivor as equivalent; `make proofs` proves survivors 3, 11 and 15.
 
 ## Release 1.0
 
@@ -131,6 +130,7 @@ commit 5f409e8 and says the same. The views (GDS, netlists with and without supp
 at three corners, and the hold-buffer report) build from that commit with `make views` and are not committed; their
 read-back passes, with the netlist, SPEF and SDC giving sign-off's worst slack within 0.005 ns.
 
-Run r13 is not a release. Its sign-off run is `make -j3 signoff THREADS=12 SIGNOFF_ARGS=--record` from a clean
-checkout of commit 3dd5bf6, which also wrote its figures to `runs/signoff.csv` for the record check of later runs;
-its views' read-back passes within 0.005 ns as well.
+Runs r13 and r14 are not releases. r13's sign-off run is `make -j3 signoff THREADS=12 SIGNOFF_ARGS=--record` from
+a clean checkout of commit 3dd5bf6. r14's is `make -j3 signoff THREADS=12 "SIGNOFF_ARGS=--record -v"` from a clean
+checkout of commit 159e0b4 with r14's stage databases, which wrote its figures to `runs/signoff.csv` for the
+record check of later runs. Its views' read-back passes, every view within 0.005 ns of sign-off.
