@@ -152,7 +152,8 @@ progress "reported the route before the change"
 # clock_span gets as few buffers as keep each piece within it, evenly apart,
 # since each one delays every sink below it. On a clock net the buffer
 # takes every sink that lies near the slow ones, so that a leaf's registers
-# stay together. A clock pin counts as slow from clock_limit, since sign-off
+# stay together, and where that is every sink of the net, the driver is
+# moved or copied instead when the estimate finds that faster. A clock pin counts as slow from clock_limit, since sign-off
 # holds clock pins to 150 ps at the typical corner, about 0.22 ns at the slow
 # one.
 proc pin_centre {iterms} {
@@ -195,6 +196,7 @@ proc add_repeaters {signal_limit clock_limit reach span clock_span} {
         }
     }
     set added 0
+    set mended 0
     set skipped {}
     dict for {name iterms} $slow {
         set net [$block findNet $name]
@@ -228,6 +230,21 @@ proc add_repeaters {signal_limit clock_limit reach span clock_span} {
         }
         set distance [ord::dbu_to_microns [expr {round(abs($centre_x - $driver_x) + abs($centre_y - $driver_y))}]]
         set load_count [expr {[llength [$net getITerms]] - 1}]
+        set fraction [expr {$distance > 0 ? max(0.5, 1.0 - $reach / $distance) : 1.0}]
+        if {$is_clock && $distance > $clock_span} {
+            set fraction [expr {1.0 - 1.0 / ceil($distance / $clock_span)}]
+        }
+
+        # Move or copy the driver of a clock net whose every load is slow
+        if {$is_clock && $load_count >= 2 && [llength $loads] == $load_count} {
+            set line [mend_clock_net $net [expr {$driver_x + ($centre_x - $driver_x) * $fraction}] \
+                [expr {$driver_y + ($centre_y - $driver_y) * $fraction}]]
+            if {$line ne ""} {
+                puts "eco: $name (clock, $load_count loads, [format %.0f $distance] um): $line"
+                incr mended
+                continue
+            }
+        }
         if {$distance < 60.0 && [llength $loads] == [llength [$net getITerms]] - 1} {
             # The driver stands among its loads: a buffer gets the strongest
             # drive of its kind, and any other driver is left as it is
@@ -240,10 +257,6 @@ proc add_repeaters {signal_limit clock_limit reach span clock_span} {
                 lappend skipped "$name (driver $old among its [llength $loads] loads)"
             }
             continue
-        }
-        set fraction [expr {$distance > 0 ? max(0.5, 1.0 - $reach / $distance) : 1.0}]
-        if {$is_clock && $distance > $clock_span} {
-            set fraction [expr {1.0 - 1.0 / ceil($distance / $clock_span)}]
         }
         set x [ord::dbu_to_microns [expr {round($driver_x + ($centre_x - $driver_x) * $fraction)}]]
         set y [ord::dbu_to_microns [expr {round($driver_y + ($centre_y - $driver_y) * $fraction)}]]
@@ -279,7 +292,7 @@ proc add_repeaters {signal_limit clock_limit reach span clock_span} {
         puts "eco: no repeater on $name"
     }
     unset_case_analysis [get_ports scan_en]
-    puts "eco: $added repeaters on [dict size $slow] nets with slow pins"
+    puts "eco: $added repeaters on [dict size $slow] nets with slow pins, $mended clock nets mended by their drivers"
     return $added
 }
 # Gcell lines strictly inside the span from low to high

@@ -227,3 +227,273 @@ proc clock_network_nets {} {
     }
     return [dict keys $nets]
 }
+
+# Mend a slow clock net without a new level where that is faster. A
+# repeater that takes every load of a clock net adds a level to every sink
+# below it: on run r14 the second round's repeaters on four such nets moved
+# the latest core_clk register from 4.419 to 4.609 ns (derated), and one on a
+# net whose slew came from its wire (0.275 of 0.36 pF) left the slew as it
+# was. The driver can instead move towards its loads, or a copy of it on the
+# same input can take the loads that lie apart. Each candidate is estimated
+# from placement, and of those that leave no slew over its targets the one
+# with the earliest latest arrival is kept. Where none does, the caller's
+# chain of repeaters stands: on run r13's route a copy of a 2 mm feed's driver
+# halfway along it slowed the clock gate that drives both to 1.3 ns of slew.
+proc iterm_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc estimate_nets {nets} {
+    est::set_parasitics_src placement
+    foreach net $nets {
+        set sta_net [sta::find_net [$net getName]]
+        if {$sta_net ne "NULL"} {
+            est::estimate_parasitic_net $sta_net
+        }
+    }
+}
+
+# Slew over target, summed, and the latest arrival over some input pins. A
+# register clock pin has the clock-pin target, any other pin the tree's.
+proc clock_figures {iterms} {
+    set excess 0.0
+    set latest 0.0
+    foreach iterm $iterms {
+        set pin [iterm_pin $iterm]
+        set slew [get_property $pin slew_max]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$slew eq "" || ![string is double $slew]} {
+            continue
+        }
+        set target [expr {[[$iterm getInst] findITerm A] eq "NULL" ? 0.19 : 0.40}]
+        set excess [expr {$excess + max(0.0, $slew - $target)}]
+        if {$arrival ne "" && [string is double $arrival]} {
+            set latest [expr {max($latest, $arrival)}]
+        }
+    }
+    return [list $excess $latest]
+}
+
+# Two groups of loads by location, from the two loads farthest apart
+proc split_in_two {iterms} {
+    set points {}
+    foreach iterm $iterms {
+        lappend points [list $iterm {*}[pin_centre [list $iterm]]]
+    }
+    set far -1
+    foreach first $points {
+        foreach second $points {
+            set distance [expr {abs([lindex $first 1] - [lindex $second 1]) + abs([lindex $first 2] - [lindex $second 2])}]
+            if {$distance > $far} {
+                set far $distance
+                set centres [list [lrange $first 1 2] [lrange $second 1 2]]
+            }
+        }
+    }
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set groups {{} {}}
+        foreach point $points {
+            lassign $point iterm x y
+            set nearest 0
+            set best {}
+            foreach centre $centres index {0 1} {
+                set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set nearest $index
+                }
+            }
+            lset groups $nearest [concat [lindex $groups $nearest] [list $iterm]]
+        }
+        if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
+            return ""
+        }
+        set centres [list [pin_centre [lindex $groups 0]] [pin_centre [lindex $groups 1]]]
+    }
+    return $groups
+}
+
+proc place_at {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
+}
+
+# A copy of a buffer on its input net, driving the given loads
+proc clone_buffer {driver loads x y name} {
+    set block [ord::get_db_block]
+    set out_net [$driver getNet]
+    set in_net [[[$driver getInst] findITerm A] getNet]
+    set clone [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+    place_at $clone $x $y
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType [$out_net getSigType]
+    [$clone findITerm A] connect $in_net
+    [$clone findITerm X] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $clone
+}
+
+proc unclone_buffer {clone out_net} {
+    set net [[$clone findITerm X] getNet]
+    foreach iterm [net_loads $net] {
+        $iterm disconnect
+        $iterm connect $out_net
+    }
+    [$clone findITerm A] disconnect
+    [$clone findITerm X] disconnect
+    odb::dbInst_destroy $clone
+    odb::dbNet_destroy $net
+}
+
+# Try the candidates on one net; returns a line for the log, or "" when no
+# candidate applies and the caller's repeater stands
+proc mend_clock_net {net repeater_x repeater_y} {
+    global clone_count
+    set block [ord::get_db_block]
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || ![regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} {
+        return ""
+    }
+    set in_net [$input getNet]
+    set loads [net_loads $net]
+    set watched [concat $loads [net_loads $in_net]]
+    lassign [$inst getLocation] home_x home_y
+    set master [$inst getMaster]
+    set home_x [expr {$home_x + [$master getWidth] / 2.0}]
+    set home_y [expr {$home_y + [$master getHeight] / 2.0}]
+    lassign [pin_centre $loads] centre_x centre_y
+    set candidates {}
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        foreach fraction {0.33 0.67 1.0} {
+            lappend candidates [list move $fraction]
+        }
+    }
+    if {[llength $loads] >= 2} {
+        foreach fraction {0.5 1.0} {
+            lappend candidates [list clone $fraction]
+        }
+    }
+    lappend candidates [list repeater 0]
+    set groups [expr {[llength $loads] >= 2 ? [split_in_two $loads] : ""}]
+    if {$groups ne ""} {
+        lassign $groups near far
+        lassign [pin_centre $near] near_x near_y
+        lassign [pin_centre $far] far_x far_y
+        if {abs($near_x - $home_x) + abs($near_y - $home_y) > abs($far_x - $home_x) + abs($far_y - $home_y)} {
+            lassign [list $near $far $near_x $near_y $far_x $far_y] far near far_x far_y near_x near_y
+        }
+    }
+
+    # Apply a candidate, or take it off again
+    set best ""
+    foreach candidate [concat $candidates [list best]] {
+        if {$candidate eq "best"} {
+            if {$best eq "" || [lindex $best 1] > 0.005} {
+                return ""
+            }
+            set candidate [lindex $best 0]
+        }
+        lassign $candidate kind fraction
+        set nets [list $net $in_net]
+        set undo {}
+        switch $kind {
+            move {
+                place_at $inst [expr {$home_x + ($centre_x - $home_x) * $fraction}] [expr {$home_y + ($centre_y - $home_y) * $fraction}]
+                set undo [list place_at $inst $home_x $home_y]
+                set checked $watched
+            }
+            clone {
+                if {$groups eq ""} {
+                    continue
+                }
+                incr clone_count
+                set clone [clone_buffer $driver $far [expr {$home_x + ($far_x - $home_x) * $fraction}] \
+                    [expr {$home_y + ($far_y - $home_y) * $fraction}] eco_clone_$clone_count]
+                lappend nets [[$clone findITerm X] getNet]
+                set undo [list unclone_buffer $clone $net]
+                set checked [concat $watched [list [$clone findITerm A]]]
+            }
+            repeater {
+                incr clone_count
+                insert_buffer -load_pins [lmap iterm $loads {iterm_pin $iterm}] -buffer_cell [[$inst getMaster] getName] \
+                    -location [list [ord::dbu_to_microns [expr {round($repeater_x)}]] [ord::dbu_to_microns [expr {round($repeater_y)}]]] \
+                    -buffer_name eco_level_$clone_count -net_name eco_level_net_$clone_count
+                set level [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+                lappend nets [[$level findITerm X] getNet]
+                set undo [list remove_chain_buffer $level]
+                set checked [concat $watched [list [$level findITerm A]]]
+            }
+        }
+        estimate_nets $nets
+        set figures [clock_figures $checked]
+        if {[lindex $best 0] eq $candidate} {
+            return [format "%s %s: slew over target %.3f ns, latest %.3f ns" $kind $fraction {*}$figures]
+        }
+        if {$best eq "" || [lindex $figures 0] < [lindex $best 1] - 0.001
+                || ([lindex $figures 0] < [lindex $best 1] + 0.001 && [lindex $figures 1] < [lindex $best 2])} {
+            set best [list $candidate {*}$figures]
+        }
+        {*}$undo
+        estimate_nets [lrange $nets 0 1]
+    }
+}
+set clone_count 0
+
+# Bring each scheduled clock pin back towards its planned offset. Repeaters
+# on a long feed delay the pin behind them, while the tree stage's delay
+# chain ahead of the pin still counts for the planned offset: on run r14 the
+# ctx_lo port 0 pin had three feed repeaters and four chain buffers, and
+# arrived 0.671 ns after the domain's mean against the planned 0.2 ns. A
+# late pin sheds chain buffers that drive it alone, nearest first, while it
+# stays within margin of its offset. Offsets and arrivals are derated.
+proc restore_schedule {clock schedule derate margin estimate} {
+    set block [ord::get_db_block]
+    set_case_analysis 0 [get_ports scan_en]
+    set ::balance_estimate none
+    set latencies [clock_sink_latencies $clock]
+    set scheduled [scheduled_pins $latencies $schedule]
+    set mean [mean_of [dict values [free_latencies $latencies $scheduled]]]
+    set removed 0
+    dict for {pin offset} $scheduled {
+        set planned [expr {$offset * $derate}]
+        set actual [expr {[dict get $latencies $pin] - $mean}]
+        set shed 0
+        while {$actual > $planned + $margin} {
+            set driver [[clock_pin_net $pin] getFirstOutput]
+            if {$driver eq "NULL" || [llength [[$driver getNet] getITerms]] != 2
+                    || ![regexp {^(clock_balance|eco_clock_delay)_} [[$driver getInst] getName]]} {
+                break
+            }
+            set buffer [$driver getInst]
+            set delay [expr {[get_property [get_pins [$buffer getName]/X] arrival_max_rise]
+                - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+            if {$actual - $delay < $planned - $margin} {
+                break
+            }
+            remove_chain_buffer $buffer
+            {*}$estimate
+            set actual [expr {[get_property [get_pins $pin] arrival_max_rise] - $mean}]
+            incr shed
+            incr removed
+        }
+        puts [format "eco: %s scheduled %+.3f ns (derated), at %+.3f ns after %d chain buffers out" $pin $planned $actual $shed]
+    }
+    unset_case_analysis [get_ports scan_en]
+    return $removed
+}

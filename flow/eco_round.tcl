@@ -13,19 +13,19 @@ if {$round == 1} {
 }
 add_repeaters 0.45 0.19 250 600 900
 
-# Balance core_clk on the first round, to 4.0 ns of insertion delay less
-# 0.1 ns and a window of 0.6 ns without derates where the regions allow it
-if {$round == 1} {
-    estimate_edits
-    set core_roots {}
-    foreach inst [$block getInsts] {
-        if {[regexp {^(cg_\w+_u_gate_buffer|core_clk_ungated_buffer)(_region_\d+)?$} [$inst getName]]} {
-            lappend core_roots $inst
-        }
+# Balance core_clk in each round, to 4.0 ns of insertion delay less 0.1 ns
+# and a window of 0.6 ns without derates where the regions allow it, since
+# the second round's clock edits move leaves too
+estimate_edits
+set core_roots {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(cg_\w+_u_gate_buffer|core_clk_ungated_buffer)(_region_\d+)?$} [$inst getName]]} {
+        lappend core_roots $inst
     }
-    balance_on_extraction core_clk $core_roots [expr {4.0 * 1.05 - 0.1}] 0.15 [expr {0.6 * 1.05}] \
-        [read_skew_schedule signoff/skew_schedule.csv] estimate_edits
 }
+set schedule [read_skew_schedule signoff/skew_schedule.csv]
+balance_on_extraction core_clk $core_roots [expr {4.0 * 1.05 - 0.1}] 0.15 [expr {0.6 * 1.05}] $schedule estimate_edits
+restore_schedule core_clk $schedule 1.05 0.1 estimate_edits
 
 # Estimate the nets that the edits made from placement before the repairs,
 # which otherwise size their buffers for nets without wire. In a trial on
@@ -64,12 +64,12 @@ read_corner_spefs $spef_prefix
 estimate_changed_nets $nets_before
 unset_dont_touch [get_nets [clock_network_nets]]
 
-# Legalize the new and resized cells only, with every other cell locked
+# Legalize the new, resized and moved cells only, with every other cell locked
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $instances_before $name]
-            && [lindex [dict get $instances_before $name] 0] eq [[$inst getMaster] getName]
+            && [dict get $instances_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
             && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
