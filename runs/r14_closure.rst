@@ -162,6 +162,11 @@ repeater does not mend them, since their load is the leaf buffers' inputs rather
 round's repeater on the ``cg_reg`` net only added a level. Splitting such a net needs a second driver beside the
 first, which the stage does not make yet.
 
+Correction, read after this run: the load of the ``cg_rx`` net is mostly wire, not the leaf buffers' inputs. A
+reading of the net on r14's layout gave 0.275 pF of wire in its 0.36 pF, to two leaf buffers 500 to 650 um east of
+the others. The repeaters' failure to mend it is therefore a matter of where they stand and whom they drive, since
+a repeater that takes every load leaves the long wire on one driver.
+
 Sign-off
 --------
 

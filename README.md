@@ -18,6 +18,12 @@ placement, equivalence, gate-level simulation and the bench pass. The project's 
 skew and insertion targets. Each figure names the run in [runs/](runs/README.rst) that made it, and *Run r14: the
 engineering change stage on the extraction* gives the record.
 
+The current commit carries one flow change after r14 that no finished run has tested: the engineering change
+stage now mends a slow clock net at its driver, moving the driver towards its loads or copying it on its input
+for the loads that lie apart, where r14's stage could only add repeaters. Run r15, its first full run, was
+stopped in its second round when the machine was replaced, and left no record. The figures in this README are
+r14's, from commit 159e0b4; `make signoff` at the current commit runs the changed stage.
+
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
 | throughput, 256-byte segment at the link | 34 cycles | 34 | bench `+test=workload`, r14 sign-off, 159e0b4 |
@@ -104,7 +110,10 @@ slew have had four attempts (r11 to r14), each with its record in [runs/](runs/R
   balanced the domain on the extraction after its first round (3.608 to 4.419 ns with the 5% derate), but the
   latest regions have no delay chain to shed, and the clock repeaters of its second round moved some leaves later.
 * Slew: 28 pins over 0.5 ns at ss, none at tt or ff, all on two clock tree nets that each drive 12 or 13 leaf
-  buffers. Splitting them needs a second driver, which the engineering change stage does not make yet.
+  buffers. The r14 record put their load on the leaf buffers' inputs; a later reading of the `cg_rx` net on r14's
+  layout found 0.275 pF of its 0.36 pF in the wire, to two leaf buffers 500 to 650 um to the east of the rest, so
+  the wire carries most of it. The current commit's stage moves or copies the driver of such a net (above); no
+  finished run has tested it.
 * The engineering change stage stopped twice in seven starts on a Tcl error that names a variable set just before
   (*Run r14: the engineering change stage on the extraction*, Trials). The cause was not found, and `make eco` may
   stop the same way; it prints the Tcl stack when it does.
