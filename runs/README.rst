@@ -162,7 +162,27 @@ estimate. r01, r02 and r04 ran flow scripts ahead of their first commit, on the 
      - 723,280 routed
      - core_clk 4.398 / 0.953, reg_clk 3.090 / 0.446, rx_clk 3.315 / 0.588, tx_clk 3.257 / 0.444 (project check on
        the final layout, no OCV)
+   * - r15, engineering change stage that mends clock nets at their driver, on r13's route
+     - bbc5cc1
+     - engineering change stage, second round, stopped when the machine was replaced; no record
+     - not read
+     - 
+     - not read
+     - 
+     - not run
+     - 
+     - 
+   * - r16, wire-length limit of 400 um at placement (trial, not taken)
+     - bbc5cc1 with ``repair_design -max_wire_length 400`` in ``flow/place.tcl``
+     - global route
+     - -1.361 before the route stage's repair, -0.432 after (60 endpoints)
+     - -9.470
+     - +0.086 at ff after the route stage
+     - 0
+     - not run; 938 nets over the antenna rule in the first round (r13: 1,013), 1,761 diodes (r13: 2,387)
+     - 3,455,148 design area with the macros
+     - 
 
 Records: `r01 and r02 <r01_synthesis.rst>`_, `r03 and r05 <r03_place.rst>`_, `r04 <r04_backend_trial.rst>`_,
 `r06 and r07 <r06_edge_rows.rst>`_, `r08 and r09 <r08_frozen_netlist.rst>`_, `r10 <r10_skew_schedule.rst>`_, `r11 <r11_moves_before_route.rst>`_ (with `antennas <r11_antennas.rst>`_,
-`idle power <r11_idle_power.rst>`_ and `views <r11_views.rst>`_), `r12 <r12_closure.rst>`_, `r13 <r13_closure.rst>`_, `r14 <r14_closure.rst>`_.
+`idle power <r11_idle_power.rst>`_ and `views <r11_views.rst>`_), `r12 <r12_closure.rst>`_, `r13 <r13_closure.rst>`_, `r14 <r14_closure.rst>`_, `r16 <r16_antenna_trial.rst>`_.

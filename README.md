@@ -119,7 +119,9 @@ slew have had four attempts (r11 to r14), each with its record in [runs/](runs/R
   stop the same way; it prints the Tcl stack when it does.
 * Antennas: the global route's first round finds 1,013 nets over the rule on r13's route, which r14 keeps (r12:
   904, r11: 1,062), mended by 546 jumpers and 2,387 diodes. *Run r11: antennas, layer use and congestion on the
-  global route* gives the cause; no layer change has been tried since.
+  global route* gives the cause. Run r16 tried a wire-length limit of 400 um at placement: the first round fell
+  only to 938 and the diodes to 1,761, short of the 30% that would have taken it into the flow (*Run r16: a
+  wire-length limit at placement, judged at the global route's antenna repair*); no layer change has been tried.
 * A torn FIFO entry or register read at an asynchronous reset assertion is possible (fourth review, case 7). It
   needs an RTL change.
 * The bench's jitter moves every bit of a pointer alike, so a pointer jump that crosses bit by bit is not simulated,
