@@ -372,8 +372,14 @@ rebuilt from synthesis to carry the fix. The other stays open, because its fix w
        register read can tear a register that has no reset while its pointer or toggle still steps.
      - medium
      - Not fixed. Asserting the reset of the enables of those registers one edge later, through the domain's
-       ``reset_sync``, would fix it. The holding registers of the register port load only when it takes an
-       access, so a write during ``rst_reg_n`` is never torn.
+       ``reset_sync``, was the first proposal. Reading the RTL shows that it fixes the receive side only: there
+       the FIFO core's flush pending flag and the receive port's beat flag are the only reset registers in the
+       write enable's cone. On the transmit side the scheduler's output count is itself the sum of terms from
+       other registers that the core reset clears at once (``m_valid``, ``r_valid``, ``aborting_q``), so an
+       assertion in the capture window can tear the count, and a late-reset count then offers stale beats at
+       the next edge. The fix there needs a synchronously asserted reset for the scheduler's whole output cone,
+       which changes the plan's reset scheme. The holding registers of the register port load only when it
+       takes an access, so a write during ``rst_reg_n`` is never torn.
      - none: RTL simulation has no capture window
      - open for FIFO and register read data, by an estimate 1 to 3% of resets under full-rate traffic
    * - 8

@@ -124,9 +124,12 @@ slew have had four attempts (r11 to r14), each with its record in [runs/](runs/R
   wire-length limit at placement, judged at the global route's antenna repair*); no layer change has been tried.
 * A torn FIFO entry or register read at an asynchronous reset assertion is possible (fourth review, case 7). The
   write enables of the FIFO storage depend on registers that the domain reset clears at once: the flush's pending
-  flag in the FIFO core, the receive port's beat flag, and on the transmit side the scheduler's output count. The
-  fix, giving those registers a reset whose assertion passes a synchronizer of their own clock, changes the RTL and
-  restarts the layout from synthesis, and is not made; the register read path was not traced.
+  flag in the FIFO core, the receive port's beat flag, and on the transmit side the scheduler's output count. Giving
+  those registers a reset whose assertion passes a synchronizer of their own clock would mend the receive side
+  only: the scheduler's output count sums terms from other registers that the core reset clears at once
+  (`m_valid`, `r_valid`, `aborting_q`), so the count itself can tear, and the transmit side needs a synchronously
+  asserted reset over the scheduler's whole output cone, a change to the plan's reset scheme. Neither change is
+  made, since each restarts the layout from synthesis; the register read path was not traced.
 * The bench's jitter moves every bit of a pointer alike, so a pointer jump that crosses bit by bit is not simulated,
   and three scratch mutations of the flush terms were caught by no run. Survivor 4 of the mutant draw, in the
   power-up clear, is one that no test at the ports can see (design review, Fifth review), and the coverage of the
