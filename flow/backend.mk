@@ -50,7 +50,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 
 # Engineering change on the extracted detailed route: the rx_clk port subtree,
 # repeaters, slew, capacitance, setup and hold in both modes, and the changed
-# nets routed again, in up to two rounds
+# nets routed again, in up to three rounds
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_TCL) flow/modes.tcl flow/macro_paths.tcl flow/extract.tcl flow/balance.tcl flow/eco.tcl flow/eco_round.tcl flow/eco_clock.tcl signoff/skew_schedule.csv constraints/func.sdc constraints/shift.sdc FORCE
 	$(content_stamp)
 

@@ -378,27 +378,37 @@ proc route_change {drc_file} {
 set wire_decoder [odb::dbWireDecoder]
 
 # Change, route and extract in rounds. The first round moves the rx_clk port
-# subtree, adds repeaters, balances core_clk and repairs, and a second round adds repeaters and
-# repairs again on the first round's extraction when a hold, setup, slew or
-# clock-pin slew miss is left.
+# subtree, adds repeaters, balances core_clk and repairs, and a second round adds repeaters,
+# balances and repairs again on the first round's extraction when a hold, setup, slew or
+# clock-pin slew miss is left. A third round, when a miss is still left or a
+# core_clk pin is after the insertion target, adds repeaters, sheds delay
+# buffers ahead of late pins and repairs with a setup margin, but leaves the
+# core_clk region balance alone.
 # In a trial on run r13's route the first round left nine hold misses at ff
-# of up to 0.036 ns, on registers whose clock the change had moved.
+# of up to 0.036 ns, on registers whose clock the change had moved. On run
+# r17 the second round's balancing moved the context loop's clocks, and its
+# extraction read setup -0.033 ns at a ctx_lo write and six slow pins, with
+# core_clk skew and insertion inside their limits.
+# The specification's 4.0 ns of core_clk insertion delay, derated as the
+# stage's timing is, less 0.03 ns
+set insertion_target [expr {4.0 * 1.05 - 0.03}]
 set spef_prefix $route_spef
-for {set round 1} {$round <= 2} {incr round} {
-    if {$round == 2} {
+for {set round 1} {$round <= 3} {incr round} {
+    if {$round > 1} {
+        set previous [expr {$round - 1}]
         foreach name {slack slack_shift electrical electrical_shift clock_arrivals hold_buffers macro_paths antennas} {
-            file rename -force $eco_dir/$name.txt $eco_dir/${name}_round1.txt
+            file rename -force $eco_dir/$name.txt $eco_dir/${name}_round$previous.txt
         }
-        file rename -force $eco_dir/drc.rpt $eco_dir/drc_round1.rpt
+        file rename -force $eco_dir/drc.rpt $eco_dir/drc_round$previous.rpt
         set spef_prefix $eco_dir/$design
     }
     if {[catch {source flow/eco_round.tcl} message]} {
         puts "eco: round $round stopped: $::errorInfo"
         error "eco: round $round stopped: $message"
     }
-    puts [format "eco: round %d: setup %.3f ns, hold %.3f ns, %d slew misses, %d clock pins over 0.2 ns" \
-        $round $setup_slack $hold_slack $slew_misses $clock_misses]
-    if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $clock_misses == 0} {
+    puts [format "eco: round %d: setup %.3f ns, hold %.3f ns, %d slew misses, %d clock pins over 0.2 ns, core_clk latest pin %.3f ns (derated)" \
+        $round $setup_slack $hold_slack $slew_misses $clock_misses $clock_latest]
+    if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $clock_misses == 0 && $clock_latest <= $insertion_target} {
         break
     }
 }

@@ -497,3 +497,56 @@ proc restore_schedule {clock schedule derate margin estimate} {
     unset_case_analysis [get_ports scan_en]
     return $removed
 }
+
+# Shed the delay buffers that drive a clock pin alone, one at a time, while
+# the pin arrives after the target and would stay after the floor; target
+# and floor are in derated ns. The specification's insertion delay counts
+# every sink, scheduled ones too. On run r17 the latest core_clk pins were
+# the stg_lo macro's clock, 4.114 ns without derates against 4.0, behind six
+# delay buffers that the tree stage had put ahead of it before the
+# engineering change's repeaters sped up its feed, and the ctx_hi macro's,
+# scheduled 0.2 ns after the mean and 4.052 ns late behind five. The region
+# balancing leaves such pins alone, since they have no region root, and the
+# schedule's restoring keeps an offset within 0.1 ns of its plan.
+proc shed_late_pins {clock target floor estimate} {
+    set_case_analysis 0 [get_ports scan_en]
+    set ::balance_estimate none
+    set removed 0
+    dict for {pin arrival} [clock_sink_latencies $clock] {
+        if {$arrival <= $target} {
+            continue
+        }
+        set actual $arrival
+        set shed 0
+        while {$actual > $target} {
+            set driver [[clock_pin_net $pin] getFirstOutput]
+            if {$driver eq "NULL" || [llength [[$driver getNet] getITerms]] != 2
+                    || ![regexp {^(clock_balance|eco_clock_delay)_} [[$driver getInst] getName]]} {
+                break
+            }
+            set buffer [$driver getInst]
+            set delay [expr {[get_property [get_pins [$buffer getName]/X] arrival_max_rise]
+                - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+            if {$actual - $delay < $floor} {
+                break
+            }
+            remove_chain_buffer $buffer
+            {*}$estimate
+            set actual [get_property [get_pins $pin] arrival_max_rise]
+            incr shed
+            incr removed
+        }
+        puts [format "eco: %s at %.3f ns (derated), %.3f ns after %d delay buffers out" $pin $arrival $actual $shed]
+    }
+    unset_case_analysis [get_ports scan_en]
+    return $removed
+}
+
+# Latest arrival of a clock at any of its sinks, derated, on the parasitics read
+proc latest_arrival {clock} {
+    set_case_analysis 0 [get_ports scan_en]
+    set ::balance_estimate none
+    set latest [lindex [range_of [dict values [clock_sink_latencies $clock]]] 1]
+    unset_case_analysis [get_ports scan_en]
+    return $latest
+}

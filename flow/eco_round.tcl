@@ -13,19 +13,27 @@ if {$round == 1} {
 }
 add_repeaters 0.45 0.19 250 600 900
 
-# Balance core_clk in each round, to 4.0 ns of insertion delay less 0.1 ns
-# and a window of 0.6 ns without derates where the regions allow it, since
-# the second round's clock edits move leaves too
+# Balance core_clk in the first two rounds, to 4.0 ns of insertion delay less
+# 0.1 ns and a window of 0.6 ns without derates where the regions allow it,
+# since the second round's clock edits move leaves too. The third round only
+# mends what the second left, so that the arrivals that its extraction
+# measured stay where they are, and sheds delay buffers ahead of the pins,
+# scheduled ones included, that arrive after the specification's 4.0 ns of
+# insertion delay less 0.03 ns, derated.
 estimate_edits
-set core_roots {}
-foreach inst [$block getInsts] {
-    if {[regexp {^(cg_\w+_u_gate_buffer|core_clk_ungated_buffer)(_region_\d+)?$} [$inst getName]]} {
-        lappend core_roots $inst
-    }
-}
 set schedule [read_skew_schedule signoff/skew_schedule.csv]
-balance_on_extraction core_clk $core_roots [expr {4.0 * 1.05 - 0.1}] 0.15 [expr {0.6 * 1.05}] $schedule estimate_edits
-restore_schedule core_clk $schedule 1.05 0.1 estimate_edits
+if {$round < 3} {
+    set core_roots {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(cg_\w+_u_gate_buffer|core_clk_ungated_buffer)(_region_\d+)?$} [$inst getName]]} {
+            lappend core_roots $inst
+        }
+    }
+    balance_on_extraction core_clk $core_roots [expr {4.0 * 1.05 - 0.1}] 0.15 [expr {0.6 * 1.05}] $schedule estimate_edits
+    restore_schedule core_clk $schedule 1.05 0.1 estimate_edits
+} else {
+    shed_late_pins core_clk $insertion_target [expr {(4.0 - 0.6) * 1.05}] estimate_edits
+}
 
 # Estimate the nets that the edits made from placement before the repairs,
 # which otherwise size their buffers for nets without wire. In a trial on
@@ -47,7 +55,11 @@ set_dont_touch [get_nets [clock_network_nets]]
 # The hold margin covers the detours of the changed nets' new route.
 repair_design -slew_margin 10 -cap_margin 10
 estimate_changed_nets $nets_before
-repair_timing -setup -repair_tns 100 -max_iterations 200 -verbose
+# The third round repairs setup with a margin of 0.05 ns: on run r17 the
+# second round's repair found no setup miss with its edits estimated, and
+# its routed extraction read -0.033 ns at a ctx_lo write.
+set setup_margin [expr {$round == 3 ? {-setup_margin 0.05} : {}}]
+repair_timing -setup {*}$setup_margin -repair_tns 100 -max_iterations 200 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 progress "round $round: repaired on the extracted parasitics"
 
@@ -160,6 +172,7 @@ set slew_misses [report_electrical $eco_dir/electrical.txt]
 set clock_misses [report_clock_pin_slew 0.2]
 set setup_slack [worst_slack_of max]
 set hold_slack [worst_slack_of min]
+set clock_latest [latest_arrival core_clk]
 report_macro_paths $eco_dir/macro_paths.txt
 report_clock_arrivals $eco_dir/clock_arrivals.txt
 report_hold_buffers $eco_dir/hold_buffers.txt
