@@ -182,7 +182,19 @@ estimate. r01, r02 and r04 ran flow scripts ahead of their first commit, on the 
      - not run; 938 nets over the antenna rule in the first round (r13: 1,013), 1,761 diodes (r13: 2,387)
      - 3,455,148 design area with the macros
      - 
+   * - r17, engineering change stage that mends clock nets at their driver, from an empty build folder
+     - e40a4df (flow of bbc5cc1, RTL of 6c1a214)
+     - GDS and views, then the whole sign-off run
+     - -0.033 at sign-off (2 endpoints, ``ctx_lo`` writes)
+     - -0.063
+     - +0.035 at sign-off
+     - 0
+     - 0 router violations, 0 antenna; DRC and LVS pass
+     - 722,716 routed
+     - core_clk 4.114 / 0.657, reg_clk 3.185 / 0.543, rx_clk 3.317 / 0.586, tx_clk 3.258 / 0.442 (project check on
+       the final layout, no OCV)
 
 Records: `r01 and r02 <r01_synthesis.rst>`_, `r03 and r05 <r03_place.rst>`_, `r04 <r04_backend_trial.rst>`_,
 `r06 and r07 <r06_edge_rows.rst>`_, `r08 and r09 <r08_frozen_netlist.rst>`_, `r10 <r10_skew_schedule.rst>`_, `r11 <r11_moves_before_route.rst>`_ (with `antennas <r11_antennas.rst>`_,
-`idle power <r11_idle_power.rst>`_ and `views <r11_views.rst>`_), `r12 <r12_closure.rst>`_, `r13 <r13_closure.rst>`_, `r14 <r14_closure.rst>`_, `r16 <r16_antenna_trial.rst>`_.
+`idle power <r11_idle_power.rst>`_ and `views <r11_views.rst>`_), `r12 <r12_closure.rst>`_, `r13 <r13_closure.rst>`_, `r14 <r14_closure.rst>`_, `r16 <r16_antenna_trial.rst>`_,
+`r17 <r17_closure.rst>`_.
