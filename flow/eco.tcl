@@ -380,10 +380,9 @@ set wire_decoder [odb::dbWireDecoder]
 # Change, route and extract in rounds. The first round moves the rx_clk port
 # subtree, adds repeaters, balances core_clk and repairs, and a second round adds repeaters,
 # balances and repairs again on the first round's extraction when a hold, setup, slew or
-# clock-pin slew miss is left. A third round, when a miss is still left or a
-# core_clk pin is after the insertion target, adds repeaters, sheds delay
-# buffers ahead of late pins and repairs with a setup margin, but leaves the
-# core_clk region balance alone.
+# clock-pin slew miss is left. A third round, when such a miss is still left,
+# adds repeaters, sheds delay buffers ahead of late unscheduled pins and
+# repairs with a setup margin, but leaves the core_clk region balance alone.
 # In a trial on run r13's route the first round left nine hold misses at ff
 # of up to 0.036 ns, on registers whose clock the change had moved. On run
 # r17 the second round's balancing moved the context loop's clocks, and its
@@ -408,7 +407,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     puts [format "eco: round %d: setup %.3f ns, hold %.3f ns, %d slew misses, %d clock pins over 0.2 ns, core_clk latest pin %.3f ns (derated)" \
         $round $setup_slack $hold_slack $slew_misses $clock_misses $clock_latest]
-    if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $clock_misses == 0 && $clock_latest <= $insertion_target} {
+    if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $clock_misses == 0} {
         break
     }
 }

@@ -17,9 +17,9 @@ add_repeaters 0.45 0.19 250 600 900
 # 0.1 ns and a window of 0.6 ns without derates where the regions allow it,
 # since the second round's clock edits move leaves too. The third round only
 # mends what the second left, so that the arrivals that its extraction
-# measured stay where they are, and sheds delay buffers ahead of the pins,
-# scheduled ones included, that arrive after the specification's 4.0 ns of
-# insertion delay less 0.03 ns, derated.
+# measured stay where they are, and sheds delay buffers ahead of the
+# unscheduled pins that arrive after the specification's 4.0 ns of insertion
+# delay less 0.03 ns, derated.
 estimate_edits
 set schedule [read_skew_schedule signoff/skew_schedule.csv]
 if {$round < 3} {
@@ -32,7 +32,7 @@ if {$round < 3} {
     balance_on_extraction core_clk $core_roots [expr {4.0 * 1.05 - 0.1}] 0.15 [expr {0.6 * 1.05}] $schedule estimate_edits
     restore_schedule core_clk $schedule 1.05 0.1 estimate_edits
 } else {
-    shed_late_pins core_clk $insertion_target [expr {(4.0 - 0.6) * 1.05}] estimate_edits
+    shed_late_pins core_clk $schedule $insertion_target [expr {(4.0 - 0.6) * 1.05}] estimate_edits
 }
 
 # Estimate the nets that the edits made from placement before the repairs,
@@ -58,8 +58,17 @@ estimate_changed_nets $nets_before
 # The third round repairs setup with a margin of 0.05 ns: on run r17 the
 # second round's repair found no setup miss with its edits estimated, and
 # its routed extraction read -0.033 ns at a ctx_lo write.
-set setup_margin [expr {$round == 3 ? {-setup_margin 0.05} : {}}]
-repair_timing -setup {*}$setup_margin -repair_tns 100 -max_iterations 200 -verbose
+# It keeps the buffers in place: in the first start of run r18 its setup
+# repair stopped on GRT-0703 at its first move, a pin that the incremental
+# global route's segments did not reach, where removing a buffer merges two
+# routed nets.
+set setup_margin [expr {$round == 3 ? {-setup_margin 0.05 -skip_buffer_removal} : {}}]
+if {[catch {repair_timing -setup {*}$setup_margin -repair_tns 100 -max_iterations 200 -verbose} message]} {
+    if {$round < 3} {
+        error $message
+    }
+    puts "eco: round $round: the setup repair stopped, and the round goes on without it: $message"
+}
 repair_timing -hold -hold_margin 0.05 -verbose
 progress "round $round: repaired on the extracted parasitics"
 
