@@ -166,127 +166,6 @@ proc pin_centre {iterms} {
     }
     return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
-# Macro outlines with their halo, in dbu, for the repeaters below
-proc macro_boxes {} {
-    set halo [ord::microns_to_dbu $::macro_halo]
-    set boxes {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-        }
-    }
-    return $boxes
-}
-
-proc inside_macro {x y boxes} {
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-            return 1
-        }
-    }
-    return 0
-}
-
-# The point on a net's routed wire, from the driver towards the load point,
-# at fraction of the wire's path between them, moved along the path to the
-# nearest place outside every macro. Returns {} where the net has no wire.
-# On run r18 a repeater placed on the straight line from its driver at the
-# bottom edge to its load 450 um north fell inside an SRAM, and legalizing
-# moved it beside the load: the driver still drove the whole detour round the
-# SRAM, and the repeater's input read 0.511 ns of slew.
-proc route_point {net driver_x driver_y load_x load_y fraction boxes} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return {}
-    }
-    set decoder $::wire_decoder
-    $decoder begin $wire
-    set edges [dict create]
-    set previous ""
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
-                || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
-            set previous ""
-        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-            lassign [$decoder getPoint] x y
-            set node "$x,$y"
-            if {$previous ne "" && $previous ne $node} {
-                dict lappend edges $previous $node
-                dict lappend edges $node $previous
-            }
-            set previous $node
-        }
-    }
-    if {[dict size $edges] == 0} {
-        return {}
-    }
-    # The wire's nodes nearest the driver and the load
-    set start ""
-    set end ""
-    foreach node [dict keys $edges] {
-        lassign [split $node ,] x y
-        set to_driver [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-        set to_load [expr {abs($x - $load_x) + abs($y - $load_y)}]
-        if {$start eq "" || $to_driver < $best_driver} {
-            set start $node
-            set best_driver $to_driver
-        }
-        if {$end eq "" || $to_load < $best_load} {
-            set end $node
-            set best_load $to_load
-        }
-    }
-    # Walk the wire from the driver's node to the load's
-    set parent [dict create $start ""]
-    set queue [list $start]
-    while {[llength $queue]} {
-        set node [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach next [dict get $edges $node] {
-            if {![dict exists $parent $next]} {
-                dict set parent $next $node
-                lappend queue $next
-            }
-        }
-    }
-    if {![dict exists $parent $end]} {
-        return {}
-    }
-    set path [list $end]
-    while {[set up [dict get $parent [lindex $path 0]]] ne ""} {
-        set path [linsert $path 0 $up]
-    }
-    # Sample the path every 2 um, then take the sample at the fraction, or
-    # the nearest one outside the macros
-    set step [ord::microns_to_dbu 2.0]
-    set samples {}
-    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
-        lassign [split $from ,] x0 y0
-        lassign [split $to ,] x1 y1
-        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        for {set d 0} {$d < $length} {incr d $step} {
-            lappend samples [list [expr {$x0 + ($x1 - $x0) * $d / $length}] [expr {$y0 + ($y1 - $y0) * $d / $length}]]
-        }
-    }
-    lappend samples [split [lindex $path end] ,]
-    set count [llength $samples]
-    set index [expr {min($count - 1, int(round($fraction * ($count - 1))))}]
-    for {set offset 0} {$offset < $count} {incr offset} {
-        foreach candidate [list [expr {$index - $offset}] [expr {$index + $offset}]] {
-            if {$candidate >= 0 && $candidate < $count} {
-                lassign [lindex $samples $candidate] x y
-                if {![inside_macro $x $y $boxes]} {
-                    return [list $x $y [expr {$step * ($count - 1)}]]
-                }
-            }
-        }
-    }
-    return {}
-}
-
 proc add_repeaters {signal_limit clock_limit reach span clock_span} {
     set block [ord::get_db_block]
     set_case_analysis 0 [get_ports scan_en]
@@ -319,7 +198,6 @@ proc add_repeaters {signal_limit clock_limit reach span clock_span} {
     set added 0
     set mended 0
     set skipped {}
-    set boxes [macro_boxes]
     dict for {name iterms} $slow {
         set net [$block findNet $name]
         set iterms [lsort -unique $iterms]
@@ -382,18 +260,6 @@ proc add_repeaters {signal_limit clock_limit reach span clock_span} {
         }
         set x [ord::dbu_to_microns [expr {round($driver_x + ($centre_x - $driver_x) * $fraction)}]]
         set y [ord::dbu_to_microns [expr {round($driver_y + ($centre_y - $driver_y) * $fraction)}]]
-        # A signal repeater whose place on the straight line falls inside a
-        # macro goes to the same share of the net's routed path instead
-        if {!$is_clock && [inside_macro [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] $boxes]} {
-            set point [route_point $net $driver_x $driver_y $centre_x $centre_y $fraction $boxes]
-            if {$point ne {}} {
-                lassign $point route_x route_y route_length
-                puts [format "eco: %s: straight-line place (%.1f, %.1f) inside a macro, %.1f um routed path, placed at (%.1f, %.1f)" \
-                    $name $x $y [ord::dbu_to_microns $route_length] [ord::dbu_to_microns $route_x] [ord::dbu_to_microns $route_y]]
-                set x [ord::dbu_to_microns [expr {round($route_x)}]]
-                set y [ord::dbu_to_microns [expr {round($route_y)}]]
-            }
-        }
         incr added
         insert_buffer -load_pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
             -buffer_cell $master -location [list $x $y] -buffer_name eco_repeater_$added -net_name eco_repeater_net_$added
@@ -414,11 +280,6 @@ proc add_repeaters {signal_limit clock_limit reach span clock_span} {
             set fraction [expr {$is_clock ? 1.0 - 1.0 / ceil($ahead / $clock_span) : 1.0 - $span / $ahead}]
             set x [ord::dbu_to_microns [expr {round($driver_x + ($input_x - $driver_x) * $fraction)}]]
             set y [ord::dbu_to_microns [expr {round($driver_y + ($input_y - $driver_y) * $fraction)}]]
-            # A signal repeater is not chained into a macro, where legalizing
-            # would move it away from the line
-            if {!$is_clock && [inside_macro [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] $boxes]} {
-                break
-            }
             incr chained
             insert_buffer -load_pins [get_pins "[[$repeater getInst] getName]/A"] -buffer_cell $master -location [list $x $y] \
                 -buffer_name eco_repeater_${added}_$chained -net_name eco_repeater_net_${added}_$chained
