@@ -204,8 +204,18 @@ estimate. r01, r02 and r04 ran flow scripts ahead of their first commit, on the 
      - 722,858 routed
      - core_clk 4.094 / 0.636, reg_clk 3.185 / 0.543, rx_clk 3.318 / 0.586, tx_clk 3.258 / 0.442 (project check on
        the final layout, no OCV)
+   * - r19, repeaters placed along the routed path, on r17's route
+     - 7bfdaa3 (r17's flow and RTL up to the detailed route)
+     - engineering change stage, third round: segmentation fault in ``repair_design``; no layout
+     - +0.351 after the first round, -0.019 after the second (the stage's extraction)
+     - 
+     - +0.031 after the second round
+     - 
+     - not run
+     - 
+     - 
 
 Records: `r01 and r02 <r01_synthesis.rst>`_, `r03 and r05 <r03_place.rst>`_, `r04 <r04_backend_trial.rst>`_,
 `r06 and r07 <r06_edge_rows.rst>`_, `r08 and r09 <r08_frozen_netlist.rst>`_, `r10 <r10_skew_schedule.rst>`_, `r11 <r11_moves_before_route.rst>`_ (with `antennas <r11_antennas.rst>`_,
 `idle power <r11_idle_power.rst>`_ and `views <r11_views.rst>`_), `r12 <r12_closure.rst>`_, `r13 <r13_closure.rst>`_, `r14 <r14_closure.rst>`_, `r16 <r16_antenna_trial.rst>`_,
-`r17 <r17_closure.rst>`_, `r18 <r18_third_round.rst>`_.
+`r17 <r17_closure.rst>`_, `r18 <r18_third_round.rst>`_, `r19 <r19_route_following.rst>`_.

@@ -8,39 +8,39 @@ clocks plus scan. The specification is [doc/plan.rst](doc/plan.rst), the ports a
 [doc/interface.rst](doc/interface.rst), [doc/integration.rst](doc/integration.rst) covers placing the block in
 the chip, and [doc/skew_schedule.rst](doc/skew_schedule.rst) gives the clock offsets and balancing.
 
-![Routed design, run r14](runs/r14_layout.png)
+![Routed design, run r18](runs/r18_layout.png)
 
-**Status: not signed off.** The latest sign-off run (`make signoff` from a clean checkout at commit 159e0b4, on run
-r14, which keeps run r13's layout through the detailed route and runs the engineering change stage of commit
-f860a85) ends SIGNOFF OPEN: 27 checks pass, and electrical fails on 28 slow pins at ss that stand in the pending
-list. Setup and hold meet in both modes at all three corners, and DRC, LVS, IR drop, clocks, mutants, crossings,
-placement, equivalence, gate-level simulation and the bench pass. The project's clock check misses the `core_clk`
-skew and insertion targets. Each figure names the run in [runs/](runs/README.rst) that made it, and *Run r14: the
-engineering change stage on the extraction* gives the record.
+**Status: not signed off.** The latest sign-off run (`make -j3 signoff THREADS=8 "SIGNOFF_ARGS=--record -v"`
+from a checkout of commit b1c7c88, on run r18, which keeps run r17's layout through the detailed route and runs the
+engineering change stage with its third round) ends SIGNOFF OPEN: 27 checks pass, and electrical fails on one slow
+pin at ss (0.511 ns against 0.5) that stands in the pending list. Setup (+0.043 ns) and hold (+0.043 ns) meet in
+both modes at all three corners, and DRC, LVS, IR drop, clocks, mutants, crossings, placement, equivalence,
+gate-level simulation and the bench pass. The project's clock check passes `core_clk` skew (0.636 ns) and misses
+its insertion delay (4.094 ns against 4.0). Each figure names the run in [runs/](runs/README.rst) that made it,
+and *Run r18: a third round in the engineering change stage* gives the record.
 
-The current commit carries one flow change after r14 that no finished run has tested: the engineering change
-stage now mends a slow clock net at its driver, moving the driver towards its loads or copying it on its input
-for the loads that lie apart, where r14's stage could only add repeaters. Run r15, its first full run, was
-stopped in its second round when the machine was replaced, and left no record. The figures in this README are
-r14's, from commit 159e0b4; `make signoff` at the current commit runs the changed stage.
+The figures in this README are r18's, from commit b1c7c88 (stage databases to the detailed route from run r17,
+commit e40a4df, which rebuilt them from an empty build folder). The current commit's flow is the same; the commits
+after b1c7c88 change records and documents, and add and take back the route-following repeater place of run r19,
+which stopped on a segmentation fault (*Run r19: repeaters placed along the routed path*).
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, 256-byte segment at the link | 34 cycles | 34 | bench `+test=workload`, r14 sign-off, 159e0b4 |
-| latency, last beat to first DSP beat | 13 core cycles | 11 | bench `+test=latency`, r14 sign-off, 159e0b4 |
-| cells (planned 37,000, `NUM_CLASSES` 4 to 12) | 74,000 at most | 56,039 synthesized | r13, 1c7ece9 (r14 keeps its netlist) |
-| outline from 45% starting utilization, frozen netlist | 1.5:1 at most | core 3211.26 x 2143.36 um, 1.498 (frozen at r08); 45.5% with r13's netlist | r14, f860a85 |
-| setup, routed, sign-off extraction | WNS 0 | met in both modes at every corner; worst +0.183 ns (func, ss, a `ctx_hi` write) | r14 sign-off, 159e0b4 |
-| hold, routed, sign-off extraction | 0 | met in both modes at every corner; worst +0.041 ns (ff, both modes) | r14 sign-off, 159e0b4 |
-| skew within a domain, aside from offsets | 0.7 ns | project clock check at ss: `core_clk` 0.953 ns (miss), `reg_clk` 0.446, `rx_clk` 0.588, `tx_clk` 0.444; r13: 1.085, 0.378, 0.665, 0.450; r12: 1.155, 0.178, 0.474, 0.195; r11: 1.335, 0.722, 0.368, 0.501 | r14, f860a85 |
-| `core_clk` insertion delay | 4.0 ns | 4.398 ns at the scheduled `ctx_lo` port 0 pin and 4.390 ns at the latest register (miss, by the project check), mean 3.727 ns; r13: 4.310 ns; r12: 4.052 ns; r11: 4.727 ns | r14, f860a85 |
-| scheduled offsets | 1.5 ns each | `rbuf` port 1 clocks planned -1.0 ns, measured -0.425 to -1.087 ns; `ctx` port 0 clocks planned +0.2 ns, measured +0.321 and +0.671 ns | r14, f860a85 |
-| hold buffers | under 8% of cell area | 463 buffers, 4,624 um2, 0.64% of 723,280 um2 | r14, f860a85 |
-| idle standard-cell power | 15% of full load | 6.4% (3.241 mW against 50.652 mW, workload windows, final netlist at tt); r13: 6.2%; r11: 24.8% | r14, f860a85 |
-| static IR drop per rail | 3% | 0.50% on VDD (8.94 mV), 0.49% on VSS (8.86 mV) | r14 sign-off, 159e0b4 |
-| signals on met1 to met4, met5 for power | met4 top | routed on met1 to met4, no router violation | r14, f860a85 |
-| coverage, lines and branches | 90% each | 99.0% and 96.9% | r14 sign-off, 159e0b4 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30 (survivors 3, 11 and 15 proved equivalent by `make proofs`), 14 of 20 | r14 sign-off, 159e0b4 |
+| throughput, 256-byte segment at the link | 34 cycles | 34 | bench `+test=workload`, r18 sign-off, b1c7c88 |
+| latency, last beat to first DSP beat | 13 core cycles | 11 | bench `+test=latency`, r18 sign-off, b1c7c88 |
+| cells (planned 37,000, `NUM_CLASSES` 4 to 12) | 74,000 at most | 56,029 synthesized; 52,654 by sign-off's count, buffers and ties aside | r17, e40a4df (r18 keeps its netlist) |
+| outline from 45% starting utilization, frozen netlist | 1.5:1 at most | core 3211.26 x 2143.36 um, 1.498 (frozen at r08); 45.5% with r17's netlist | r18, b1c7c88 |
+| setup, routed, sign-off extraction | WNS 0 | met in both modes at every corner; worst +0.043 ns (func, ss, a `ctx_lo` write); r17: -0.033 ns; r14: +0.183 ns | r18 sign-off, b1c7c88 |
+| hold, routed, sign-off extraction | 0 | met in both modes at every corner; worst +0.043 ns (ff, both modes) | r18 sign-off, b1c7c88 |
+| skew within a domain, aside from offsets | 0.7 ns | project clock check at ss: `core_clk` 0.636 ns, `reg_clk` 0.543, `rx_clk` 0.586, `tx_clk` 0.442; r17: 0.657 for `core_clk`; r14: 0.953, 0.446, 0.588, 0.444; r11: 1.335, 0.722, 0.368, 0.501 | r18, b1c7c88 |
+| `core_clk` insertion delay | 4.0 ns | 4.094 ns at a buffer manager register (miss, by the project check), mean 3.725 ns; r17: 4.114 ns; r14: 4.398 ns; r13: 4.310 ns; r12: 4.052 ns; r11: 4.727 ns | r18, b1c7c88 |
+| scheduled offsets | 1.5 ns each | `rbuf` port 1 clocks planned -1.0 ns, measured -0.413 to -1.075 ns; `ctx` port 0 clocks planned +0.2 ns, measured +0.231 and +0.327 ns | r18, b1c7c88 |
+| hold buffers | under 8% of cell area | 434 buffers, 4,344 um2, 0.60% of 722,858 um2 | r18, b1c7c88 |
+| idle standard-cell power | 15% of full load | 6.4% (3.260 mW against 50.576 mW, workload windows, final netlist at tt); r11: 24.8% | r18, b1c7c88 |
+| static IR drop per rail | 3% | 0.50% on VDD (8.95 mV), 0.49% on VSS (8.86 mV) | r18 sign-off, b1c7c88 |
+| signals on met1 to met4, met5 for power | met4 top | routed on met1 to met4, no router violation | r18, b1c7c88 |
+| coverage, lines and branches | 90% each | 99.0% and 96.9% | r18 sign-off, b1c7c88 |
+| mutants | 26 of 30, 14 of 20 | 26 of 30 (survivors 3, 11 and 15 proved equivalent by `make proofs`), 14 of 20 | r18 sign-off, b1c7c88 |
 
 Every SRAM figure rests on the kit's typical-only SRAM model and is an estimate.
 
@@ -94,30 +94,34 @@ The bench's synchronizer jitter (`tb/sync_jitter.sv`, simulation only) was added
 Closed: the specification, interface, integration and review documents, the reference model and the two Murphi
 models, the RTL, the testbench (twelve runs passing, coverage 99.0% of lines and 96.9% of branches), the constraints for both modes, the
 flow from synthesis to GDS with the engineering change stage and the hand-off views, the floorplan on the frozen
-outline, the scan chains, the project's own checks with their bad inputs, and CI. On run r14 setup and hold meet
+outline, the scan chains, the project's own checks with their bad inputs, and CI. On run r18 setup and hold meet
 at sign-off in both modes at every corner, and every sign-off check passes but electrical (design, size, structure, bench, equiv, coverage, antenna, gatesim, mutants, crossings, grid, macros, placement, power, parasitics, slack, corners, ir, exceptions, constrained, clocks, sdc, routing, lvs, rtl, drc and goals). The
-project's checks on r14: all eight scan chains flush, no control output is unknown after reset, hold buffers are
-0.64% of the cell area, idle power is 6.4% of full load, the outline and the feed points pass, the eight scheduled
-offsets are within 1.5 ns, and the mutant proofs hold. The power-up test passes 200 of 200 random draws, and its
-overlap and stuck-FIFO cases pass. Since r13 the clock-pin slew at tt, the `rx_clk` port-register window and the
-mutant score are closed, and the slew misses fell from 111 pins at ss, 13 at tt and 10 at ff to 28 at ss alone.
+project's checks on r18: all eight scan chains flush, the views read back within 0.005 ns of sign-off, hold
+buffers are 0.60% of the cell area, idle power is 6.4% of full load, the outline and the feed points pass, the
+eight scheduled offsets are within 1.5 ns, and skew passes in every domain, `core_clk` included (0.636 ns, after
+1.335 on r11). The power-up test (`make -f flow/checks.mk powerup`, run again at commit b1c7c88) passes 200 of 200
+random draws, and its overlap and stuck-FIFO cases passed when the RTL last changed. Since
+r14 the `core_clk` skew is closed and the slew misses fell from 28 pins at ss to one.
 
-Open, each in [signoff/pending](signoff/pending) with its figure, or named here. The `core_clk` tree and the signal
-slew have had four attempts (r11 to r14), each with its record in [runs/](runs/README.rst).
+Open, each in [signoff/pending](signoff/pending) with its figure, or named here. The `core_clk` insertion delay
+and the signal slew have had six attempts each (r11 to r14, r17, r18), each with its record in
+[runs/](runs/README.rst).
 
-* `core_clk` skew 0.953 ns against 0.7 and insertion delay 4.398 ns against 4.0, by the project's check on r14's
-  final layout (r13: 1.085 and 4.310; r12: 1.155 and 4.052; r11: 1.335 and 4.727). The engineering change stage
-  balanced the domain on the extraction after its first round (3.608 to 4.419 ns with the 5% derate), but the
-  latest regions have no delay chain to shed, and the clock repeaters of its second round moved some leaves later.
-* Slew: 28 pins over 0.5 ns at ss, none at tt or ff, all on two clock tree nets that each drive 12 or 13 leaf
-  buffers. The r14 record put their load on the leaf buffers' inputs; a later reading of the `cg_rx` net on r14's
-  layout found 0.275 pF of its 0.36 pF in the wire, to two leaf buffers 500 to 650 um to the east of the rest, so
-  the wire carries most of it. The current commit's stage moves or copies the driver of such a net (above); no
-  finished run has tested it.
+* `core_clk` insertion delay 4.094 ns against 4.0, by the project's check on r18's final layout (r17: 4.114; r14:
+  4.398; r13: 4.310; r12: 4.052; r11: 4.727). 594 sinks of r17's layout arrive after 4.0 ns, 342 of them buffer
+  manager registers behind `cg_buf`'s drive buffer without a region buffer of their own, and they have no delay
+  chain for the engineering change stage to shed. Only a faster subtree built at the tree stage moves them; none
+  has been tried.
+* Slew: one pin over 0.5 ns at ss (0.511 ns), none at tt or ff. It is the input of the third engineering change
+  round's repeater on a net that runs round an SRAM: the repeater's place on the straight line lay inside the
+  SRAM, and legalizing moved it beside its load. Run r19 placed such repeaters along the routed path and improved
+  the first round (+0.351 ns of setup and 34 slow pins against +0.116 ns and 58), but its third round stopped on a
+  segmentation fault in `repair_design`, cause not traced, and the change was taken back.
 * The engineering change stage stopped twice in seven starts on a Tcl error that names a variable set just before
-  (*Run r14: the engineering change stage on the extraction*, Trials). The cause was not found, and `make eco` may
-  stop the same way; it prints the Tcl stack when it does.
-* Antennas: the global route's first round finds 1,013 nets over the rule on r13's route, which r14 keeps (r12:
+  (*Run r14: the engineering change stage on the extraction*, Trials), once on GRT-0703 in a setup repair of the
+  third round (r18's first start, answered by keeping buffers in that repair), and once on the segmentation fault
+  of r19. `make eco` may stop the same way; it prints the Tcl stack when a round stops.
+* Antennas: the global route's first round finds 1,013 nets over the rule on r13's route, which r17 rebuilt exactly and r18 keeps (r12:
   904, r11: 1,062), mended by 546 jumpers and 2,387 diodes. *Run r11: antennas, layer use and congestion on the
   global route* gives the cause. Run r16 tried a wire-length limit of 400 um at placement: the first round fell
   only to 938 and the diodes to 1,761, short of the 30% that would have taken it into the flow (*Run r16: a
@@ -147,7 +151,10 @@ commit 5f409e8 and says the same. The views (GDS, netlists with and without supp
 at three corners, and the hold-buffer report) build from that commit with `make views` and are not committed; their
 read-back passes, with the netlist, SPEF and SDC giving sign-off's worst slack within 0.005 ns.
 
-Runs r13 and r14 are not releases. r13's sign-off run is `make -j3 signoff THREADS=12 SIGNOFF_ARGS=--record` from
-a clean checkout of commit 3dd5bf6. r14's is `make -j3 signoff THREADS=12 "SIGNOFF_ARGS=--record -v"` from a clean
-checkout of commit 159e0b4 with r14's stage databases, which wrote its figures to `runs/signoff.csv` for the
-record check of later runs. Its views' read-back passes, every view within 0.005 ns of sign-off.
+Runs r13, r14, r17 and r18 are not releases. r13's sign-off run is `make -j3 signoff THREADS=12
+SIGNOFF_ARGS=--record` from a clean checkout of commit 3dd5bf6. r14's is `make -j3 signoff THREADS=12
+"SIGNOFF_ARGS=--record -v"` from a clean checkout of commit 159e0b4 with r14's stage databases. r17's is `make -j3
+signoff THREADS=8 "SIGNOFF_ARGS=--record -v"` from a clean checkout of commit e40a4df with an empty build folder,
+and r18's the same command from a checkout of commit b1c7c88 with r17's stage databases to the detailed route;
+r18's figures are in `runs/signoff.csv` for the record check of later runs. Their views' read-back passes, every
+view within 0.005 ns of sign-off.
