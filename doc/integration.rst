@@ -3,9 +3,9 @@ Herat-SAR integration notes
 
 Herat-SAR is delivered as one flat hard block, ``herat_sar``, built in sky130hd with ``NUM_CLASSES`` = 4 for
 75 MHz. This page gives what you need to place it in the chip and to connect and time its ports, clocks, resets,
-supplies and scan. Every figure names the run that it comes from. The figures are those of run r14, which is not
-signed off. Its sign-off run ends SIGNOFF OPEN with signal slew open on 28 pins over 0.5 ns at ss_100C_1v60, and
-the run misses the ``core_clk`` skew and insertion targets (see the README). A later run replaces these figures, so take them again
+supplies and scan. Every figure names the run that it comes from. The figures are those of run r18, which is not
+signed off. Its sign-off run ends SIGNOFF OPEN with signal slew open on one pin over 0.5 ns at ss_100C_1v60, and
+the run misses the ``core_clk`` insertion delay target (see the README). A later run replaces these figures, so take them again
 from that run's views. Figures on paths through the SRAMs rest on the kit's typical-only SRAM model and are
 estimates (see Estimates below).
 
@@ -16,7 +16,7 @@ The die is 3231.50 x 2165.12 um and the core lies 10.12 um inside the east and w
 the north and south die edges. The outline is fixed at RTL freeze. Pins are on met3 on the east and west edges and
 on met2 on the south edge. Nothing is placed on the north edge.
 
-.. list-table:: Pins by edge, run r14
+.. list-table:: Pins by edge, run r18
    :header-rows: 1
 
    * - edge
@@ -68,11 +68,11 @@ Port budgets
 Every data port is registered inside the block. Input and output delays count from the mean clock arrival at the
 block's registers of the port's clock. The SDC of each mode, as written with the views, names for every port the
 register nearest that mean (``-reference_pin``), so your timer applies the budget as the block's sign-off run does.
-In run r14 every port register in the functional mode lies within sign-off's window of that mean at all three
-corners. The widest at ss_100C_1v60 are 0.338 ns for ``core_clk``, 0.491 ns for ``rx_clk``
-(``u_rx_reset_sync.stage_second``, late), 0.303 ns for ``tx_clk`` and 0.249 ns for ``reg_clk``, against 0.5 ns for
+In run r18 every port register in the functional mode lies within sign-off's window of that mean at all three
+corners. The widest at ss_100C_1v60 are 0.346 ns for ``core_clk``, 0.490 ns for ``rx_clk``
+(``u_rx_reset_sync.stage_second``, late), 0.345 ns for ``tx_clk`` and 0.308 ns for ``reg_clk``, against 0.5 ns for
 the first three and 1.2 ns for ``reg_clk``. In the shift mode all 357 port registers lie within 1.2 ns of
-``scan_clk``'s mean (worst 0.564 ns).
+``scan_clk``'s mean (worst 0.661 ns).
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -125,7 +125,7 @@ ports do. Use the mean register arrival, which the port budgets count from. The 
 and latest arrival of each clock, without derate and with the SRAM clock pins included, as ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs on its pin.
 
-.. list-table:: Register clock arrival in the functional mode (ns), run r14, late arrivals on the flow's extraction with 5% OCV
+.. list-table:: Register clock arrival in the functional mode (ns), run r18, late arrivals on the flow's extraction with 5% OCV
    :header-rows: 1
 
    * - clock
@@ -133,33 +133,33 @@ and ``max_clock_tree_path`` arcs on its pin.
      - tt_025C_1v80 earliest, mean, latest
      - ff_n40C_1v95 earliest, mean, latest
    * - ``core_clk``
-     - 3.608, 3.914, 4.609
-     - 1.982, 2.159, 2.553
-     - 1.317, 1.433, 1.682
+     - 3.630, 3.912, 4.298
+     - 2.001, 2.158, 2.368
+     - 1.323, 1.432, 1.565
    * - ``rx_clk``
-     - 2.864, 2.965, 3.481
-     - 1.566, 1.626, 1.926
-     - 1.037, 1.078, 1.274
+     - 2.868, 2.969, 3.484
+     - 1.569, 1.630, 1.928
+     - 1.040, 1.081, 1.276
    * - ``tx_clk``
-     - 2.954, 3.074, 3.420
-     - 1.616, 1.686, 1.880
-     - 1.079, 1.127, 1.256
+     - 2.957, 3.031, 3.421
+     - 1.614, 1.659, 1.877
+     - 1.076, 1.106, 1.252
    * - ``reg_clk``
-     - 2.776, 3.038, 3.244
-     - 1.536, 1.685, 1.807
-     - 1.019, 1.118, 1.202
+     - 2.773, 3.020, 3.344
+     - 1.535, 1.677, 1.863
+     - 1.019, 1.112, 1.240
 
 The OCV makes these arrivals about 5% later than the ones that the port budgets count from. Sign-off, without
-derate, puts the mean ``core_clk`` register arrival at 3.726 ns at ss_100C_1v60 on run r14.
+derate, puts the mean ``core_clk`` register arrival at 3.724 ns at ss_100C_1v60 on run r18.
 
-Run r14 misses the specification's 4.0 ns of ``core_clk`` insertion delay and its 0.7 ns of skew within the domain at
-ss_100C_1v60. The project's clock check, which times the tree without derate, reads 4.398 ns at the latest clock pin,
-the ``ctx_lo`` write port (``u_rx_core.u_ctx_engine.ctx_lo.u_macro/clk0``), and 4.390 ns at the latest register
-(``u_tx_sched.r_kind[0]``). Aside from the scheduled offsets the skew is 0.953 ns, between 3.437 ns at
-``u_rx_core.u_dsp_out.mux_data[45]`` and that register. Both misses stand in the sign-off pending list.
+Run r18 misses the specification's 4.0 ns of ``core_clk`` insertion delay at ss_100C_1v60 and meets its 0.7 ns of
+skew within the domain. The project's clock check, which times the tree without derate, reads 4.094 ns at the
+latest clock pin, a buffer manager register (``u_rx_core.u_buf_mgr.desc_next[28][3]``). Aside from the scheduled
+offsets the skew is 0.636 ns, between 3.457 ns at ``u_rx_core.u_dsp_out.fifo_data[0][46]`` and that register. The
+insertion miss stands in the sign-off pending list.
 
-In the shift mode the mean ``scan_clk`` arrival is 4.125 ns at ss_100C_1v60, 2.278 ns at tt_025C_1v80 and 1.506 ns
-at ff_n40C_1v95 (run r14, sign-off).
+In the shift mode the mean ``scan_clk`` arrival is 4.126 ns at ss_100C_1v60, 2.280 ns at tt_025C_1v80 and 1.506 ns
+at ff_n40C_1v95 (run r18, sign-off).
 
 Scheduled offsets
 -----------------
@@ -168,7 +168,7 @@ The tree inside the block carries offsets that you must keep. Leave the block's 
 rebuild, resize or rebalance it, and time the block with propagated clocks on its own netlist and SPEF or on its
 Liberty model. *Herat-SAR skew schedule* gives each offset with its reason.
 
-.. list-table:: Run r14, project's clock check at ss_100C_1v60
+.. list-table:: Run r18, project's clock check at ss_100C_1v60
    :header-rows: 1
 
    * - clock pins
@@ -176,16 +176,15 @@ Liberty model. *Herat-SAR skew schedule* gives each offset with its reason.
      - measured
    * - ``u_rx_core.u_buf_mgr.rbuf_b*.u_macro/clk1``, the six ``rbuf`` read ports
      - 1.0 ns before the mean of ``core_clk``'s other clock pins
-     - 0.425 to 1.087 ns before it
+     - 0.413 to 1.075 ns before it
    * - ``u_rx_core.u_ctx_engine.ctx_*.u_macro/clk0``, the two ``ctx`` write ports
      - 0.2 ns after the same mean
-     - 0.321 and 0.671 ns after it
+     - 0.231 and 0.327 ns after it
 
 Both offsets are at SRAM clock pins inside the block, so no port register moves with them and the port budgets
 are unchanged. The ``rbuf`` read ports are the earliest ``core_clk`` sinks, so they set the ``min_clock_tree_path``
-arc of ``core_clk`` in the Liberty models. The ``ctx_lo`` write port arrives 0.008 ns after the latest register, so
-it sets the ``max_clock_tree_path`` arc of ``core_clk`` (4.398 ns at ss_100C_1v60). The ``ctx_hi`` write port
-arrives inside the registers' spread. Run r14 schedules no other offset. The spread of the remaining ``core_clk``
+arc of ``core_clk`` in the Liberty models. Both ``ctx`` write ports arrive inside the registers' spread, so the
+latest register sets the ``max_clock_tree_path`` arc of ``core_clk``. Run r18 schedules no other offset. The spread of the remaining ``core_clk``
 registers, the DSP port registers among them, is part of the clock arrivals above.
 
 Resets
@@ -206,7 +205,7 @@ Scan
 Every flip-flop is a scan flip-flop on one of eight chains. No chain crosses a clock domain except chain 7, which
 passes a lockup latch between its ``tx_clk`` and ``reg_clk`` parts.
 
-.. list-table:: Scan chains, run r14
+.. list-table:: Scan chains, run r18
    :header-rows: 1
 
    * - chain
@@ -228,8 +227,8 @@ passes a lockup latch between its ``tx_clk`` and ``reg_clk`` parts.
 
 To shift, hold ``scan_mode`` and ``scan_en`` at 1 and the four resets at 1, and clock ``scan_clk`` at 25 MHz or
 slower. Every clock mux then selects ``scan_clk``. Drive ``scan_in`` at most 10 ns after the ``scan_clk`` edge
-at the block's mean arrival and strobe ``scan_out`` with 10 ns allowed before the next edge. Run r14 meets shift
-setup with 15.018 ns to spare at ss_100C_1v60 and shift hold with 0.041 ns at ff_n40C_1v95 (sign-off). The capture
+at the block's mean arrival and strobe ``scan_out`` with 10 ns allowed before the next edge. Run r18 meets shift
+setup with 15.306 ns to spare at ss_100C_1v60 and shift hold with 0.043 ns at ff_n40C_1v95 (sign-off). The capture
 cycle, with ``scan_en`` at 0, is not a signed-off mode, so neither SDC times it. In functional mode tie
 ``scan_mode`` and ``scan_en`` to 0. The flow writes the chain order to ``build/herat_sar/scan/chains.json``.
 
@@ -248,7 +247,7 @@ the west and east ends of every met5 strap, where sign-off feeds the block. Sign
 LEF obstructs those layers over the whole outline.
 
 The specification allows a static drop of 3% (54 mV) per rail for the chip, and the block's drop adds to the
-chip's. Run r14 drops 8.94 mV (0.50%) on ``VDD`` and 8.86 mV (0.49%) on ``VSS`` at full load, both worst at
+chip's. Run r18 drops 8.95 mV (0.50%) on ``VDD`` and 8.86 mV (0.49%) on ``VSS`` at full load, both worst at
 ``u_segmenter.stg_hi.u_macro`` (sign-off, the workload's full-load window at tt_025C_1v80, each SRAM counted at 4 mA).
 The rest, 2.5% or 45 mV per rail, is left for your grid up to the ends of the straps.
 
@@ -259,7 +258,7 @@ The flow writes ``hold_buffers_by_clock.txt`` with the views. It times every hol
 ff_n40C_1v95 and gives it to the mode with the smaller hold slack through it and to the clock that launches into it
 there. The specification allows hold buffers under 8% of the standard-cell area.
 
-.. list-table:: Hold buffers, run r14
+.. list-table:: Hold buffers, run r18
    :header-rows: 1
 
    * - mode
@@ -269,24 +268,24 @@ there. The specification allows hold buffers under 8% of the standard-cell area.
      - share of the cell area
    * - func
      - ``core_clk``
-     - 228
-     - 2,272.2
-     - 0.31%
+     - 194
+     - 1,941.9
+     - 0.27%
    * - func
      - ``rx_clk``
-     - 72
-     - 720.7
+     - 71
+     - 710.7
      - 0.10%
    * - shift
      - ``scan_clk``
-     - 163
-     - 1,631.6
+     - 169
+     - 1,691.6
      - 0.23%
    * - all
      -
-     - 463
-     - 4,624.4
-     - 0.64% of 723,279.9 um2
+     - 434
+     - 4,344.2
+     - 0.60% of 722,858.3 um2
 
 Views
 -----
@@ -320,13 +319,13 @@ arc, the latest, so a hold check at your registers behind the block's outputs is
 across the boundary on the netlist and SPEF. The written SDC names the SRAMs by the kit's Liberty library names
 (``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib``), which the SRAMs' typical view serves at every corner.
 
-On run r14 the read-back (the script of ``make views-check``, which ``make signoff`` runs after the sign-off run)
+On run r18 the read-back (the script of ``make views-check``, which ``make signoff`` runs after the sign-off run)
 gives the sign-off run's worst setup and hold slack in both modes at all three corners from the netlist, the SPEF
-and the written SDC alone, within 0.005 ns (for example setup +0.183 ns in func mode at ss and hold +0.041 ns in
-shift mode at ff). The models' setup and hold arcs equal the block's own timing at the ports compared, and their
-clock-to-output arcs lie 0.011 to 0.027 ns later than the block's latest at ff. The clock-to-output arcs put the
-output wire as a lumped load on its driver, so they come out later than the block's, and ``rx_ready`` can change
-0.90 ns before its model arc at ff. This is why hold across the boundary must be timed on the netlist.
+and the written SDC alone, within 0.005 ns (for example setup +0.043 ns in func mode at ss). The models' setup and
+hold arcs equal the block's own timing at the ports compared, and their clock-to-output arcs lie 0.011 to 0.027 ns
+later than the block's latest at ff. The clock-to-output arcs put the
+output wire as a lumped load on its driver, so they come out later than the block's, and on run r14 ``rx_ready`` could
+change 0.90 ns before its model arc at ff (not measured again on r18). This is why hold across the boundary must be timed on the netlist.
 
 Estimates
 ---------
