@@ -1439,7 +1439,11 @@ is within 0.15 ns of the FIFO subtree's, because the link's port registers sit i
 nets whose pins are slow, as few as keep each piece of a long net within 900 um. It then balances ``core_clk``: a
 region whose latest register ends after 4.1 ns (with the 5% derate) sheds buffers of the delay chain ahead of it,
 and a leaf whose registers all arrive before a 0.63 ns window gets a ``clkbuf_2`` ahead of its driver. On run r14
-that left the registers at 3.437 to 4.390 ns without derates.
+that left the registers at 3.437 to 4.390 ns without derates. The stage balances in its first two rounds; since
+run r18 a third round, where the second leaves a miss, sheds the delay buffers that drive a late unscheduled clock
+pin alone and leaves the balance as the second round's extraction measured it. On run r18 the registers arrive at
+3.457 to 4.094 ns without derates, so the skew meets the 0.7 ns limit and the latest sink is 0.094 ns over the
+4.0 ns insertion target.
 
 Scheduled offsets
 ~~~~~~~~~~~~~~~~~

@@ -56,7 +56,7 @@ Rumur (Debian package `rumur`) runs the protocol models.
 | `make bench` | the testbench's twelve runs (the resets run twice, once with synchronizer jitter) through `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement, each saved under `build/herat_sar/STAGE/` |
 | `make route` | scan chains, clock tree, global and detailed routing |
-| `make eco` | the engineering change stage on the extracted detailed route: the `rx_clk` port subtree brought to its domain's mean, repeaters on slow nets, `core_clk` balanced on the extraction, slew, capacitance, setup and hold repaired in both modes, and the changed nets routed again, in up to two rounds; `make finish` runs it first |
+| `make eco` | the engineering change stage on the extracted detailed route: the `rx_clk` port subtree brought to its domain's mean, repeaters on slow nets, `core_clk` balanced on the extraction, slew, capacitance, setup and hold repaired in both modes, and the changed nets routed again, in up to three rounds (the third repairs setup with a 0.05 ns margin, sheds delay buffers ahead of late unscheduled clock pins and leaves the balance alone); `make finish` runs it first |
 | `make finish views` | fill, final database, netlists with and without supply pins, LEF, GDS and picture; SPEF, SDC and Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, one corner a session (`make -j3 views` runs the three side by side); the hold-buffer report by clock and mode |
 | `make views-check` | reads every view back and compares its timing with the sign-off run's |
 | `make signoff` | all of the above from the committed files, then the whole `signoff run` and the project's own checks side by side; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
