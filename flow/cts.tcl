@@ -528,10 +528,16 @@ global_connect
 # each SRAM clock pin outside the window gets delay beside it. Clock pins in
 # the skew schedule are held at their offsets instead. The parasitics are
 # estimated once: each delay buffer's own net is estimated as it goes in.
+# core_clk is balanced to a window of 0.30 ns, half its share of the skew
+# target: on run r21's detailed route, regions that the tree stage left at the
+# bottom of a 0.55 ns window arrived up to 0.21 ns earlier than estimated
+# (cg_out region 9: 3.339 ns estimated, 3.130 ns extracted) and the latest
+# 0.08 ns later, so the engineering change stage's balancing put 270 leaf
+# delay buffers into the routed layout.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::balance_estimate none
-balance_clock core_clk $branch_roots 0.55 $schedule
+balance_clock core_clk $branch_roots 0.30 $schedule
 dict for {clock roots} $domain_roots {
     balance_clock $clock $roots 0.55 $schedule
 }
