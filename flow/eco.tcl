@@ -106,24 +106,11 @@ proc report_clock_pin_slew {limit} {
     return $count
 }
 
-# Read the extraction over a placement estimate of every net. A net that is
-# estimated alone later, as the change estimates each net it makes or edits,
-# otherwise loses its extracted parasitics and gets no wire at all: on
-# release 1.1's database a net that gained a load 1,376 um away read no wire
-# capacitance when estimated alone, and 0.287 pF with this estimate made
-# before the extraction was read. Without it, the stage's repairs, clock
-# edits and balancing timed each net that they had changed without wire.
-proc read_extraction {prefix} {
-    set_parasitics
-    estimate_parasitics -placement
-    read_corner_spefs $prefix
-}
-
 # The detailed route stage extracted both corners after saving, and each
 # round extracts its result
 set route_spef $build_dir/route/$design
 set spef_prefix [expr {$round == 1 ? $route_spef : "$eco_dir/$design"}]
-read_extraction $spef_prefix
+read_corner_spefs $spef_prefix
 progress "read the parasitics of the round's input"
 
 # Estimate from placement the nets whose pins changed since the route, where
@@ -159,11 +146,11 @@ if {$round == 1} {
     report_electrical $eco_dir/electrical_before.txt
     report_clock_pin_slew 0.2
     use_mode shift
-    read_extraction $route_spef
+    read_corner_spefs $route_spef
     report_slack_table $eco_dir/slack_shift_before.txt
     report_electrical $eco_dir/electrical_shift_before.txt
     use_mode func
-    read_extraction $route_spef
+    read_corner_spefs $route_spef
     progress "reported the route before the change"
 }
 

@@ -76,12 +76,12 @@ progress "round $round: repaired on the extracted parasitics"
 # so the crossings' flops and the ports get hold checks that the functional
 # mode leaves out.
 use_mode shift
-read_extraction $spef_prefix
+read_corner_spefs $spef_prefix
 estimate_changed_nets $nets_before
 repair_timing -hold -hold_margin 0.05 -verbose
 progress "round $round: repaired hold in shift mode"
 use_mode func
-read_extraction $spef_prefix
+read_corner_spefs $spef_prefix
 estimate_changed_nets $nets_before
 unset_dont_touch [get_nets [clock_network_nets]]
 
@@ -176,7 +176,7 @@ progress "wrote $eco_dir/$design.odb"
 
 # Time the result on fresh extraction, in both modes
 extract_corners $eco_dir/$design
-read_extraction $eco_dir/$design
+read_corner_spefs $eco_dir/$design
 report_slack_table $eco_dir/slack.txt
 set slew_misses [report_electrical $eco_dir/electrical.txt]
 set clock_misses [report_clock_pin_slew 0.2]
@@ -188,11 +188,11 @@ report_clock_arrivals $eco_dir/clock_arrivals.txt
 report_hold_buffers $eco_dir/hold_buffers.txt
 report_design_area
 use_mode shift
-read_extraction $eco_dir/$design
+read_corner_spefs $eco_dir/$design
 report_slack_table $eco_dir/slack_shift.txt
 incr slew_misses [report_electrical $eco_dir/electrical_shift.txt]
 set hold_slack [expr {min($hold_slack, [worst_slack_of min])}]
 use_mode func
-read_extraction $eco_dir/$design
+read_corner_spefs $eco_dir/$design
 
 progress "round $round: timed the change"
