@@ -1439,9 +1439,12 @@ corner with the wire it drives.
   four domains, and the port registers must stand within 1.2 ns of their mean. The delay moves a whole domain, so its
   skew and its own port budgets are unchanged.
 * The trees then end at different latencies. A region or subtree whose latest sink is more than a quarter of the
-  skew target before the domain's latest gets ``clkbuf_2`` delay buffers at its root, which sit behind the root
-  gate and stop with it. Each SRAM clock pin that arrives more than 0.55 ns before the latest gets a buffer beside
-  it. A pin in the skew schedule is held at its offset instead, and takes no part in the latest arrival or the mean.
+  window before the domain's latest, and whose earliest lies outside the window, gets ``clkbuf_2`` delay buffers at
+  its root, which sit behind the root gate and stop with it. Each SRAM clock pin that arrives before the window gets
+  a buffer beside it. The window is 0.55 ns in ``rx_clk``, ``tx_clk`` and ``reg_clk`` and 0.30 ns in ``core_clk``,
+  half its share of the skew target: with 0.55 ns, regions left at the bottom of the window arrived up to 0.21 ns
+  earlier on run r21's extraction than estimated, and the engineering change stage put 270 leaf delay buffers into
+  the routed layout; with 0.30 ns it put 28 (run r22). A pin in the skew schedule is held at its offset instead, and takes no part in the latest arrival or the mean.
   No register gets a delay buffer of its own: run r11 carried 140 such buffers at leaf nets and port registers,
   and each toggled in idle wherever its subtree did.
 

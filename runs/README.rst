@@ -237,7 +237,22 @@ estimate. r01, r02 and r04 ran flow scripts ahead of their first commit, on the 
      - 
      - core_clk 4.063 on the detailed route's extraction (3.80 but for one branch); 4.185 / 0.782 on the final
        layout (project check), reg_clk 0.544, rx_clk 0.563, tx_clk 0.427 skew
+   * - r22, a balance window of 0.30 ns at the tree stage, on r21's layout through scan
+     - 6197f4e; engineering change stage of e6ac4ab (6197f4e's), third start
+     - GDS and views; not taken to sign-off
+     - -0.020 on the detailed route, +0.134 after the engineering change stage
+     - 0
+     - +0.061 on the detailed route, +0.057 after the stage
+     - 0
+     - not run
+     - 726,517
+     - core_clk 4.253 (derated) on the detailed route's extraction, 4.192 (derated) after the stage's second round;
+       4.196 / 0.833 on the final layout (project check), reg_clk 0.542, rx_clk 0.575, tx_clk 0.435 skew
+
+Release 1.1 is run r18, signed off again from the branch ``release-1.1`` with the lock check in place (SIGNOFF OPEN,
+28 checks passing, electrical open); its record is on that branch.
+
 Records: `r01 and r02 <r01_synthesis.rst>`_, `r03 and r05 <r03_place.rst>`_, `r04 <r04_backend_trial.rst>`_,
 `r06 and r07 <r06_edge_rows.rst>`_, `r08 and r09 <r08_frozen_netlist.rst>`_, `r10 <r10_skew_schedule.rst>`_, `r11 <r11_moves_before_route.rst>`_ (with `antennas <r11_antennas.rst>`_,
 `idle power <r11_idle_power.rst>`_ and `views <r11_views.rst>`_), `r12 <r12_closure.rst>`_, `r13 <r13_closure.rst>`_, `r14 <r14_closure.rst>`_, `r16 <r16_antenna_trial.rst>`_,
-`r17 <r17_closure.rst>`_, `r18 <r18_third_round.rst>`_, `r19 <r19_route_following.rst>`_, `r20 <r20_branches.rst>`_, `r21 <r21_leaf_buffers.rst>`_.
+`r17 <r17_closure.rst>`_, `r18 <r18_third_round.rst>`_, `r19 <r19_route_following.rst>`_, `r20 <r20_branches.rst>`_, `r21 <r21_leaf_buffers.rst>`_, `r22 <r22_tree_window.rst>`_.

@@ -20,12 +20,15 @@ its insertion delay (4.094 ns against 4.0). Each figure names the run in [runs/]
 and *Run r18: a third round in the engineering change stage* gives the record.
 
 The figures in this README are r18's, from commit b1c7c88 (stage databases to the detailed route from run r17,
-commit e40a4df, which rebuilt them from an empty build folder). The current commit's flow differs from r18's at
-detailed placement (repair buffers moved out of the macros), at the tree stage (branches to small regions) and in
-the engineering change stage (a session for each round). Runs r20 and r21, of that flow, met the tree budget on the
-detailed route but ended worse than r18 after the engineering change stage (*Run r20: branches to small regions*,
-*Run r21: leaf buffers in the small regions*), so r18 stays the best layout. No release was made from them:
-release 1.0 remains the latest release.
+commit e40a4df, which rebuilt them from an empty build folder). Run r18 is release 1.1: the tag `v1.1` marks the
+branch `release-1.1`, which keeps r18's flow and stage inputs, and its sign-off run from a clean checkout with the
+lock in place ends SIGNOFF OPEN, with electrical open and 28 checks passing (the branch's README and its record
+*Release 1.1: sign-off of run r18 from the release branch*). The design is not signed off. The current commit's
+flow differs from r18's at detailed placement (repair buffers moved out of the macros), at the tree stage
+(branches to small regions, balanced to a window of 0.30 ns) and in the engineering change stage (a session for
+each round). Runs r20, r21 and r22, of that flow, met the tree budget at the tree stage but ended worse than r18
+after the engineering change stage (*Run r20: branches to small regions*, *Run r21: leaf buffers in the small
+regions*, *Run r22: a narrower balance window at the tree stage*), so r18 stays the best layout.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
@@ -124,8 +127,14 @@ and the signal slew have had eight attempts each (r11 to r14, r17, r18, r20, r21
   detailed route fell to 85, but one branch detoured round the macros (4.063 ns), and the stage's repairs again
   ended later, at 4.185 ns of insertion and 0.782 ns of skew (*Run r21: leaf buffers in the small regions*). Both
   trees met their budget before the engineering change stage; what moves them after it is the stage's clock slew
-  repair, which adds a level on each net it mends, and its balancing to the new latest register. Neither has been
-  changed, and no run of the new flow has reached sign-off.
+  repair, which adds a level on each net it mends, and its balancing to the new latest register. Run r22 balanced
+  the tree stage to a window of 0.30 ns (commit 6197f4e): the stage's first round then needed 28 leaf delay buffers
+  instead of 270, and after its second round the latest clock pin was at 4.192 ns derated (about 3.99 ns), but the
+  third round's repeaters on three clock nets of 21 to 24 registers ended at 4.196 ns of insertion and 0.833 ns of
+  skew. The stage also times each net that it edits without wire: a net estimated alone after the extraction is
+  read loses its parasitics and gets none (0 pF for a net with a load added 1,376 um away). Reading the extraction
+  over a placement estimate of every net gave such nets their wire but stopped the second round on EST-0104, so it
+  was reverted; the fault is open. No run of the new flow has reached sign-off.
 * Slew: one pin over 0.5 ns at ss on r18 (0.511 ns), none at tt or ff. Its cause was found at placement: the
   resizer put a wire repeater on the straight line through `rbuf_b2_lo`, and legalizing moved it to the outer
   channel. From run r20 on, repair buffers inside a macro's body go to the point of its keep-out edge that splits
@@ -144,18 +153,16 @@ and the signal slew have had eight attempts each (r11 to r14, r17, r18, r20, r21
   only to 938 and the diodes to 1,761, short of the 30% that would have taken it into the flow (*Run r16: a
   wire-length limit at placement, judged at the global route's antenna repair*); no layer change has been tried.
 * A torn FIFO entry or register read is possible at an asynchronous reset assertion (fourth review, case 7), a
-  known limitation of the layout in this repository (*Herat-SAR integration notes*, Resets). A change that closes
+  known limitation of release 1.1 and of the layout in this repository (*Herat-SAR integration notes*, Resets). A change that closes
   it is in `eco/` as a patch on the RTL, with its trace in the plan's Resets section: a clock-aligned reset for the
   registers that decide a FIFO write, a `cg_sched` enable that holds while the output stage has a beat, and a
   register acknowledge one core cycle later. `make eco-reset-test` fails on the released RTL (16 of 16 runs, 93
   torn or repeated words) and on the change's first version, and passes on the change. A review of the change
   from the requirements alone found two hazards in its first version, which the revision closes (design review,
-  Sixth review); four of its cases rest on argument. The layout of the change as a functional change on the
-  released database (`make functional-eco`, `signoff/herat_sar_eco.toml`) ran on r18's database: 77 cells added
-  and 29 removed, and every logic check of sign-off passes on it (size, structure, equivalence, crossings, frozen
-  and rtl), but about ten changed nets miss slew at ss, setup at ss misses by 0.114 ns on them, and 368 nets are
-  routed again against the stage's own goal of 300. The full sign-off of that configuration has not been run, and
-  release 1.2 is not made.
+  Sixth review); four of its cases rest on argument. The layout of the change as a functional change on
+  release 1.1's database is on the branch `release-1.1`, whose functional change stage repairs the changed nets on
+  their placement estimate; release 1.2 is made there (see that branch's README). The main line's
+  `make functional-eco` is the earlier version of that stage, which timed the changed nets without wire.
 * The bench's jitter moves every bit of a pointer alike, so a pointer jump that crosses bit by bit is not simulated,
   and three scratch mutations of the flush terms were caught by no run. Survivor 4 of the mutant draw, in the
   power-up clear, is one that no test at the ports can see (design review, Fifth review), and the coverage of the
@@ -173,10 +180,19 @@ commit 5f409e8 and says the same. The views (GDS, netlists with and without supp
 at three corners, and the hold-buffer report) build from that commit with `make views` and are not committed; their
 read-back passes, with the netlist, SPEF and SDC giving sign-off's worst slack within 0.005 ns.
 
-Release 1.1 has not been made. Runs r20 and r21, of the flow with branches to small regions, ended worse than
-run r18 after the engineering change stage and were not taken to sign-off.
+## Release 1.1
 
-Runs r13, r14, r17 and r18 are not releases. r13's sign-off run is `make -j3 signoff THREADS=12
+Release 1.1 is run r18's layout, cut from the branch `release-1.1`, which starts at commit b1c7c88 (r18's flow)
+and adds the pending list, records and documents of r18, the reset assertion change in `eco/` and its functional
+change stage, without changing a flow script or stage input. Its sign-off run is `make -j3 signoff THREADS=8
+"SIGNOFF_ARGS=--record -v"` from a clean checkout of that branch's commit 4264db2 next to the locked limits, with
+r18's stage databases: SIGNOFF OPEN (28 checks passed, electrical open on one pin at 0.511 ns), and the project's
+clock check fails `core_clk` insertion delay (4.094 ns). **The design is not signed off**, so `signoff run
+--release` was not run. The annotated tag `v1.1` marks commit 493ce11 on that branch, and the views read back
+within 0.005 ns of sign-off. Runs r20 to r22, of the main line's flow, ended worse than r18 after the engineering
+change stage and were not taken to sign-off.
+
+Runs r13, r14 and r17 are not releases. r13's sign-off run is `make -j3 signoff THREADS=12
 SIGNOFF_ARGS=--record` from a clean checkout of commit 3dd5bf6. r14's is `make -j3 signoff THREADS=12
 "SIGNOFF_ARGS=--record -v"` from a clean checkout of commit 159e0b4 with r14's stage databases. r17's is `make -j3
 signoff THREADS=8 "SIGNOFF_ARGS=--record -v"` from a clean checkout of commit e40a4df with an empty build folder,
