@@ -161,7 +161,7 @@ and the signal slew have had eight attempts each (r11 to r14, r17, r18, r20, r21
   from the requirements alone found two hazards in its first version, which the revision closes (design review,
   Sixth review); four of its cases rest on argument. The layout of the change as a functional change on
   release 1.1's database is on the branch `release-1.1`, whose functional change stage repairs the changed nets on
-  their placement estimate; release 1.2 is made there (see that branch's README). The main line's
+  their placement estimate; release 1.2 (tag `v1.2`) is made there. The main line's
   `make functional-eco` is the earlier version of that stage, which timed the changed nets without wire.
 * The bench's jitter moves every bit of a pointer alike, so a pointer jump that crosses bit by bit is not simulated,
   and three scratch mutations of the flush terms were caught by no run. Survivor 4 of the mutant draw, in the
@@ -191,6 +191,16 @@ clock check fails `core_clk` insertion delay (4.094 ns). **The design is not sig
 --release` was not run. The annotated tag `v1.1` marks commit 493ce11 on that branch, and the views read back
 within 0.005 ns of sign-off. Runs r20 to r22, of the main line's flow, ended worse than r18 after the engineering
 change stage and were not taken to sign-off.
+
+## Release 1.2
+
+Release 1.2 (tag `v1.2`, commit 23d2199 on the branch `release-1.1`) is release 1.1's layout with the reset
+assertion change of `eco/` laid out as a functional change, with its own configuration
+`signoff/herat_sar_eco.toml`. That configuration ends SIGNOFF OPEN (27 checks passed; open: mutants, with a new
+survivor that no bench run reaches; electrical, release 1.1's slow pin; and goals, 151 cells added and 497 nets
+routed again against the change's own bounds of 80 and 300). Setup (+0.051 ns) and hold (+0.046 ns) meet, no
+changed net misses slew, and the change's views read back within 0.005 ns. **The design is not signed off.** The
+branch's README and its record *Release 1.2: the reset assertion change on release 1.1's layout* give the details.
 
 Runs r13, r14 and r17 are not releases. r13's sign-off run is `make -j3 signoff THREADS=12
 SIGNOFF_ARGS=--record` from a clean checkout of commit 3dd5bf6. r14's is `make -j3 signoff THREADS=12
