@@ -182,7 +182,7 @@ proc pin_centre {iterms} {
     }
     return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
-proc add_repeaters {signal_limit clock_limit reach span clock_span} {
+proc add_repeaters {signal_limit clock_limit reach span clock_span {split_clocks 0}} {
     set block [ord::get_db_block]
     set_case_analysis 0 [get_ports scan_en]
     set clock_nets [dict create]
@@ -249,6 +249,13 @@ proc add_repeaters {signal_limit clock_limit reach span clock_span} {
         set fraction [expr {$distance > 0 ? max(0.5, 1.0 - $reach / $distance) : 1.0}]
         if {$is_clock && $distance > $clock_span} {
             set fraction [expr {1.0 - 1.0 / ceil($distance / $clock_span)}]
+        }
+
+        # Split a slow clock net with a copy of its driver, which adds no level
+        if {$is_clock && $split_clocks} {
+            puts "eco: $name (clock, $load_count loads, [format %.0f $distance] um): [split_clock_net $net]"
+            incr mended
+            continue
         }
 
         # Move or copy the driver of a clock net whose every load is slow

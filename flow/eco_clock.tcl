@@ -366,6 +366,35 @@ proc unclone_buffer {clone out_net} {
     odb::dbNet_destroy $net
 }
 
+# Split a clock net between its buffer and a copy of that buffer, on the same
+# input net, at the centre of the farther half of its loads. On run r22 the
+# third round's repeaters on the second round's slow clock nets each added a
+# level ahead of 21 to 24 leaf buffers, and the latest register moved from
+# 4.192 to 4.406 ns (derated); a copy leaves the levels as they are.
+proc split_clock_net {net} {
+    global clone_count
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    if {[$inst findITerm A] eq "NULL" || ![regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} {
+        return "left as it is, since its driver [$inst getName] is no buffer"
+    }
+    set loads [net_loads $net]
+    if {[llength $loads] < 2} {
+        return "left as it is, with one load"
+    }
+    lassign [pin_centre [list $driver]] home_x home_y
+    lassign [split_in_two $loads] near far
+    lassign [pin_centre $near] near_x near_y
+    lassign [pin_centre $far] far_x far_y
+    if {abs($near_x - $home_x) + abs($near_y - $home_y) > abs($far_x - $home_x) + abs($far_y - $home_y)} {
+        lassign [list $near $far $near_x $near_y $far_x $far_y] far near far_x far_y near_x near_y
+    }
+    incr clone_count
+    set clone [clone_buffer $driver $far $far_x $far_y eco_split_$clone_count]
+    return [format "split, %s drives %d of %d loads from %.0f um away" [$clone getName] [llength $far] [llength $loads] \
+        [ord::dbu_to_microns [expr {round(abs($far_x - $home_x) + abs($far_y - $home_y))}]]]
+}
+
 # Try the candidates on one net; returns a line for the log, or "" when no
 # candidate applies and the caller's repeater stands
 proc mend_clock_net {net repeater_x repeater_y} {

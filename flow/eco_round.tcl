@@ -11,7 +11,10 @@ global_route -start_incremental
 if {$round == 1} {
     balance_subtree_mean rx_clk rx_clk_ungated_buffer cg_rx_fifo_u_gate_buffer 0.15
 }
-add_repeaters 0.45 0.19 250 600 900
+# Split the slow clock nets in the third round instead of repeating them, so
+# that the arrivals that the second round's extraction measured keep their
+# levels
+add_repeaters 0.45 0.19 250 600 900 [expr {$round == 3}]
 
 # Balance core_clk in the first two rounds, to 4.0 ns of insertion delay less
 # 0.1 ns and a window of 0.6 ns without derates where the regions allow it,
