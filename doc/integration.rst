@@ -3,20 +3,24 @@ Herat-SAR integration notes
 
 Herat-SAR is delivered as one flat hard block, ``herat_sar``, built in sky130hd with ``NUM_CLASSES`` = 4 for
 75 MHz. This page gives what you need to place it in the chip and to connect and time its ports, clocks, resets,
-supplies and scan. Every figure names the run that it comes from. The figures are those of run r18, which is not
-signed off. Its sign-off run ends SIGNOFF OPEN with signal slew open on one pin over 0.5 ns at ss_100C_1v60, and
-the run misses the ``core_clk`` insertion delay target (see the README). A later run replaces these figures, so take them again
+supplies and scan. Every figure names the run that it comes from, and the figures are those of run r23 wherever
+no other run is named. Run r23's layout meets every target of its sign-off run and passes every one of the
+project's own checks, the ``core_clk`` insertion delay included. Its sign-off run, from commit 406d8bd, still ends
+SIGNOFF FAIL (28 checks passed), because the electrical check, which finds no miss at any corner in either mode,
+fails on a pending row that no longer matches anything. That row has been removed since, and the design is signed
+off only when a sign-off run without it ends SIGNOFF PASS. If a later run replaces r23, take the figures again
 from that run's views. Figures on paths through the SRAMs rest on the kit's typical-only SRAM model and are
 estimates (see Estimates below).
 
 Outline and pins
 ----------------
 
-The die is 3231.50 x 2165.12 um and the core lies 10.12 um inside the east and west die edges and 10.88 um inside
-the north and south die edges. The outline is fixed at RTL freeze. Pins are on met3 on the east and west edges and
-on met2 on the south edge. Nothing is placed on the north edge.
+The outline is fixed at RTL freeze. In run r23 the die is 3231.50 x 2165.12 um and the core lies 10.12 um inside
+the east and west die edges and 10.88 um inside the north and south die edges. Pins are on met3 on the east and
+west edges and on met2 on the south edge. Nothing is placed on the north edge. The table is read from run r23's
+LEF, and every pin is where run r18 placed it.
 
-.. list-table:: Pins by edge, run r18
+.. list-table:: Pins by edge, run r23
    :header-rows: 1
 
    * - edge
@@ -68,11 +72,11 @@ Port budgets
 Every data port is registered inside the block. Input and output delays count from the mean clock arrival at the
 block's registers of the port's clock. The SDC of each mode, as written with the views, names for every port the
 register nearest that mean (``-reference_pin``), so your timer applies the budget as the block's sign-off run does.
-In run r18 every port register in the functional mode lies within sign-off's window of that mean at all three
-corners. The widest at ss_100C_1v60 are 0.346 ns for ``core_clk``, 0.490 ns for ``rx_clk``
-(``u_rx_reset_sync.stage_second``, late), 0.345 ns for ``tx_clk`` and 0.308 ns for ``reg_clk``, against 0.5 ns for
+In run r23 every port register in the functional mode lies within sign-off's window of that mean at all three
+corners. The widest at ss_100C_1v60 are 0.231 ns for ``core_clk``, 0.482 ns for ``rx_clk``
+(``u_rx_reset_sync.stage_second``, late), 0.338 ns for ``tx_clk`` and 0.295 ns for ``reg_clk``, against 0.5 ns for
 the first three and 1.2 ns for ``reg_clk``. In the shift mode all 357 port registers lie within 1.2 ns of
-``scan_clk``'s mean (worst 0.661 ns).
+``scan_clk``'s mean (worst 0.777 ns, at ss_100C_1v60).
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -125,7 +129,7 @@ ports do. Use the mean register arrival, which the port budgets count from. The 
 and latest arrival of each clock, without derate and with the SRAM clock pins included, as ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs on its pin.
 
-.. list-table:: Register clock arrival in the functional mode (ns), run r18, late arrivals on the flow's extraction with 5% OCV
+.. list-table:: Register clock arrival in the functional mode (ns), run r23, late arrivals on the flow's extraction with 5% OCV
    :header-rows: 1
 
    * - clock
@@ -133,33 +137,35 @@ and ``max_clock_tree_path`` arcs on its pin.
      - tt_025C_1v80 earliest, mean, latest
      - ff_n40C_1v95 earliest, mean, latest
    * - ``core_clk``
-     - 3.630, 3.912, 4.298
-     - 2.001, 2.158, 2.368
-     - 1.323, 1.432, 1.565
+     - 3.532, 3.755, 4.083
+     - 1.941, 2.060, 2.249
+     - 1.280, 1.360, 1.480
    * - ``rx_clk``
-     - 2.868, 2.969, 3.484
-     - 1.569, 1.630, 1.928
-     - 1.040, 1.081, 1.276
+     - 2.904, 3.001, 3.507
+     - 1.591, 1.650, 1.947
+     - 1.052, 1.092, 1.287
    * - ``tx_clk``
-     - 2.957, 3.031, 3.421
-     - 1.614, 1.659, 1.877
-     - 1.076, 1.106, 1.252
+     - 2.899, 2.972, 3.355
+     - 1.578, 1.622, 1.836
+     - 1.053, 1.082, 1.225
    * - ``reg_clk``
-     - 2.773, 3.020, 3.344
-     - 1.535, 1.677, 1.863
-     - 1.019, 1.112, 1.240
+     - 2.770, 3.029, 3.339
+     - 1.540, 1.688, 1.866
+     - 1.021, 1.119, 1.242
 
 The OCV makes these arrivals about 5% later than the ones that the port budgets count from. Sign-off, without
-derate, puts the mean ``core_clk`` register arrival at 3.724 ns at ss_100C_1v60 on run r18.
+derate, puts the mean ``core_clk`` register arrival at 3.575 ns at ss_100C_1v60 on run r23.
 
-Run r18 misses the specification's 4.0 ns of ``core_clk`` insertion delay at ss_100C_1v60 and meets its 0.7 ns of
-skew within the domain. The project's clock check, which times the tree without derate, reads 4.094 ns at the
-latest clock pin, a buffer manager register (``u_rx_core.u_buf_mgr.desc_next[28][3]``). Aside from the scheduled
-offsets the skew is 0.636 ns, between 3.457 ns at ``u_rx_core.u_dsp_out.fifo_data[0][46]`` and that register. The
-insertion miss stands in the sign-off pending list.
+Run r23 meets the specification's 4.0 ns of ``core_clk`` insertion delay at ss_100C_1v60 and its 0.7 ns of skew
+within each domain. The project's clock check, which times the tree without derate, reads 3.933 ns at the latest
+clock pin, the write port of the context memory's low half (``u_rx_core.u_ctx_engine.ctx_lo.u_macro/clk0``), which
+carries a scheduled offset. The latest register (``u_rx_core.u_dsp_out.release_tail[2]``) is at 3.889 ns. Aside
+from the scheduled offsets the ``core_clk`` skew is 0.525 ns, between 3.363 ns at
+``u_rx_core.u_dsp_out.mux_data[24]`` and that register. The other domains' skews are 0.575 ns for ``rx_clk``,
+0.435 ns for ``tx_clk`` and 0.542 ns for ``reg_clk``.
 
-In the shift mode the mean ``scan_clk`` arrival is 4.126 ns at ss_100C_1v60, 2.280 ns at tt_025C_1v80 and 1.506 ns
-at ff_n40C_1v95 (run r18, sign-off).
+In the shift mode the mean ``scan_clk`` arrival is 3.996 ns at ss_100C_1v60, 2.197 ns at tt_025C_1v80 and 1.446 ns
+at ff_n40C_1v95 (run r23, sign-off).
 
 Scheduled offsets
 -----------------
@@ -168,7 +174,7 @@ The tree inside the block carries offsets that you must keep. Leave the block's 
 rebuild, resize or rebalance it, and time the block with propagated clocks on its own netlist and SPEF or on its
 Liberty model. *Herat-SAR skew schedule* gives each offset with its reason.
 
-.. list-table:: Run r18, project's clock check at ss_100C_1v60
+.. list-table:: Run r23, project's clock check at ss_100C_1v60
    :header-rows: 1
 
    * - clock pins
@@ -176,16 +182,17 @@ Liberty model. *Herat-SAR skew schedule* gives each offset with its reason.
      - measured
    * - ``u_rx_core.u_buf_mgr.rbuf_b*.u_macro/clk1``, the six ``rbuf`` read ports
      - 1.0 ns before the mean of ``core_clk``'s other clock pins
-     - 0.413 to 1.075 ns before it
+     - 1.018 to 1.280 ns before it
    * - ``u_rx_core.u_ctx_engine.ctx_*.u_macro/clk0``, the two ``ctx`` write ports
      - 0.2 ns after the same mean
-     - 0.231 and 0.327 ns after it
+     - 0.270 (``ctx_hi``) and 0.356 ns (``ctx_lo``) after it
 
 Both offsets are at SRAM clock pins inside the block, so no port register moves with them and the port budgets
 are unchanged. The ``rbuf`` read ports are the earliest ``core_clk`` sinks, so they set the ``min_clock_tree_path``
-arc of ``core_clk`` in the Liberty models. Both ``ctx`` write ports arrive inside the registers' spread, so the
-latest register sets the ``max_clock_tree_path`` arc of ``core_clk``. Run r18 schedules no other offset. The spread of the remaining ``core_clk``
-registers, the DSP port registers among them, is part of the clock arrivals above.
+arc of ``core_clk`` in the Liberty models. The ``ctx_lo`` write port arrives 0.044 ns after the latest register, so
+it sets the ``max_clock_tree_path`` arc of ``core_clk`` (3.933 ns at ss_100C_1v60), while the ``ctx_hi`` write
+port arrives inside the registers' spread. Run r23 schedules no other offset. The spread of the remaining
+``core_clk`` registers, the DSP port registers among them, is part of the clock arrivals above.
 
 Resets
 ------
@@ -199,7 +206,8 @@ asserted together for at least 80 ns of running clocks, release the resets and w
 after the rise (516th if the reset synchronizer resolves late), before which it accepts no traffic. What each reset
 alone does at the ports is given in the Resets at the ports section of *Herat-SAR ports and registers*.
 
-The block has a known limitation at reset assertion (*Herat-SAR design review*, Fourth review, case 7). When
+The main line's RTL has a known limitation at reset assertion (*Herat-SAR design review*, Fourth review, case 7),
+and so does every layout built from it, run r23 included. When
 ``rst_rx_n`` falls inside the capture window of an ``rx_clk`` edge at which a beat is written into the receive FIFO,
 or ``rst_core_n`` falls inside the capture window of a ``core_clk`` edge at which a beat is written into the
 transmit FIFO or a register read loads its data, a register without reset can take some bits of the old value and
@@ -208,8 +216,9 @@ use the torn word: the core reads a torn beat from the receive FIFO, the link re
 or the host reads a torn ``reg_rdata``. ``rst_tx_n`` and ``rst_reg_n`` alone tear nothing. It needs traffic at the
 edge where the reset falls, so it cannot occur when you assert those resets only while the link and the host are
 idle, or assert all four together at power-up as described above. The torn-word test (``make eco-reset-test``)
-shows it on the block's RTL in every one of its 16 runs of 40 to 60 resets aimed at transfers. A change that
-closes it is prepared in ``eco/`` and reviewed in the design review's sixth review, and is not in this layout.
+shows it on the main line's RTL, from which run r23 is built, in every one of its 16 runs of 40 to 60 resets aimed
+at transfers. It is fixed only in release 1.2, which lays out the reset assertion change of ``eco/`` (*Herat-SAR
+design review*, Sixth review) as a functional change on release 1.1's layout. Run r23 does not carry that change.
 
 Scan
 ----
@@ -217,7 +226,7 @@ Scan
 Every flip-flop is a scan flip-flop on one of eight chains. No chain crosses a clock domain except chain 7, which
 passes a lockup latch between its ``tx_clk`` and ``reg_clk`` parts.
 
-.. list-table:: Scan chains, run r18
+.. list-table:: Scan chains, run r23
    :header-rows: 1
 
    * - chain
@@ -239,8 +248,9 @@ passes a lockup latch between its ``tx_clk`` and ``reg_clk`` parts.
 
 To shift, hold ``scan_mode`` and ``scan_en`` at 1 and the four resets at 1, and clock ``scan_clk`` at 25 MHz or
 slower. Every clock mux then selects ``scan_clk``. Drive ``scan_in`` at most 10 ns after the ``scan_clk`` edge
-at the block's mean arrival and strobe ``scan_out`` with 10 ns allowed before the next edge. Run r18 meets shift
-setup with 15.306 ns to spare at ss_100C_1v60 and shift hold with 0.043 ns at ff_n40C_1v95 (sign-off). The capture
+at the block's mean arrival and strobe ``scan_out`` with 10 ns allowed before the next edge. Run r23 meets shift
+setup with 15.352 ns to spare at ss_100C_1v60 and shift hold with 0.057 ns at ff_n40C_1v95 (sign-off), and the
+project's scan shift simulation passes a pattern through each of the eight chains of its netlist. The capture
 cycle, with ``scan_en`` at 0, is not a signed-off mode, so neither SDC times it. In functional mode tie
 ``scan_mode`` and ``scan_en`` to 0. The flow writes the chain order to ``build/herat_sar/scan/chains.json``.
 
@@ -254,14 +264,15 @@ Supplies
 --------
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V. Both are pins on met5 only: horizontal straps at a
-27.2 um pitch (78 ``VDD`` and 79 ``VSS`` straps) from x 10.12 to 3221.38 um, over met4 straps. Connect your grid to
-the west and east ends of every met5 strap, where sign-off feeds the block. Signals stay on met1 to met4, and the
-LEF obstructs those layers over the whole outline.
+27.2 um pitch (78 ``VDD`` and 79 ``VSS`` straps in run r23's LEF) from x 10.12 to 3221.38 um, over met4 straps.
+Connect your grid to the west and east ends of every met5 strap, where sign-off feeds the block. Signals stay on
+met1 to met4, and the LEF obstructs those layers over the whole outline.
 
 The specification allows a static drop of 3% (54 mV) per rail for the chip, and the block's drop adds to the
-chip's. Run r18 drops 8.95 mV (0.50%) on ``VDD`` and 8.86 mV (0.49%) on ``VSS`` at full load, both worst at
-``u_segmenter.stg_hi.u_macro`` (sign-off, the workload's full-load window at tt_025C_1v80, each SRAM counted at 4 mA).
-The rest, 2.5% or 45 mV per rail, is left for your grid up to the ends of the straps.
+chip's. Run r23 drops 9.52 mV (0.529%) on ``VDD`` and 9.44 mV (0.524%) on ``VSS`` at full load, both worst at
+``u_segmenter.stg_hi.u_macro`` (sign-off, the workload's full-load window at tt_025C_1v80, each SRAM counted at
+4 mA). The rest, 44.5 mV (2.47%) on ``VDD`` and 44.6 mV (2.48%) on ``VSS``, is left for your grid up to the ends
+of the straps.
 
 Hold buffers
 ------------
@@ -270,7 +281,7 @@ The flow writes ``hold_buffers_by_clock.txt`` with the views. It times every hol
 ff_n40C_1v95 and gives it to the mode with the smaller hold slack through it and to the clock that launches into it
 there. The specification allows hold buffers under 8% of the standard-cell area.
 
-.. list-table:: Hold buffers, run r18
+.. list-table:: Hold buffers, run r23
    :header-rows: 1
 
    * - mode
@@ -280,24 +291,24 @@ there. The specification allows hold buffers under 8% of the standard-cell area.
      - share of the cell area
    * - func
      - ``core_clk``
-     - 194
-     - 1,941.9
-     - 0.27%
+     - 161
+     - 1,611.5
+     - 0.22%
    * - func
      - ``rx_clk``
-     - 71
-     - 710.7
+     - 72
+     - 720.7
      - 0.10%
    * - shift
      - ``scan_clk``
-     - 169
-     - 1,691.6
-     - 0.23%
+     - 181
+     - 1,806.7
+     - 0.25%
    * - all
      -
-     - 434
-     - 4,344.2
-     - 0.60% of 722,858.3 um2
+     - 414
+     - 4,139.0
+     - 0.57% of 726,414.2 um2
 
 Views
 -----
@@ -331,13 +342,14 @@ arc, the latest, so a hold check at your registers behind the block's outputs is
 across the boundary on the netlist and SPEF. The written SDC names the SRAMs by the kit's Liberty library names
 (``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib``), which the SRAMs' typical view serves at every corner.
 
-On run r18 the read-back (the script of ``make views-check``, which ``make signoff`` runs after the sign-off run)
-gives the sign-off run's worst setup and hold slack in both modes at all three corners from the netlist, the SPEF
-and the written SDC alone, within 0.005 ns (for example setup +0.043 ns in func mode at ss). The models' setup and
-hold arcs equal the block's own timing at the ports compared, and their clock-to-output arcs lie 0.011 to 0.027 ns
-later than the block's latest at ff. The clock-to-output arcs put the
-output wire as a lumped load on its driver, so they come out later than the block's, and on run r14 ``rx_ready`` could
-change 0.90 ns before its model arc at ff (not measured again on r18). This is why hold across the boundary must be timed on the netlist.
+On run r23 the read-back (the script of ``make views-check``, which ``make signoff`` runs after the sign-off run)
+finds all 16 views and gives the sign-off run's worst setup and hold slack in both modes at all three corners from
+the netlist, the SPEF and the written SDC alone, within 0.005 ns (for example setup +0.134 ns in func mode at ss).
+The models' setup and hold arcs equal the block's own timing at the ports compared, and their clock-to-output arcs
+lie 0.011 to 0.027 ns later than the block's latest at ff. The clock-to-output arcs put the output wire as a lumped
+load on its driver, so they come out later than the block's. On run r23 ``rx_ready`` can change 0.90 ns before its
+model arc at ff (2.95 ns before it at ss), because its earliest path is much shorter than the latest one that the
+arc gives. This is why hold across the boundary must be timed on the netlist.
 
 Estimates
 ---------

@@ -191,3 +191,74 @@ final layout at ss_100C_1v60 without on-chip variation the ``rbuf`` port 1 pins 
 ``b2_hi`` came 0.5 ns later than planned, and their reads still have +2.977 ns on the stage's extraction. The
 ``ctx`` writes have +0.183 ns there. ``core_clk`` skew aside from the offsets is 0.953 ns, with its latest register
 at 4.390 ns (see *Run r14: the engineering change stage on the extraction*).
+
+Run r23
+-------
+
+Run r23 keeps the schedule above. Its layout is run r22's through the second round of the engineering change
+stage, whose third round splits each slow clock net with a copy of its buffer instead of adding a repeater. The
+project's clock check on r23's final layout, at ss_100C_1v60 without on-chip variation, measures each scheduled pin
+against the mean of the other ``core_clk`` clock pins (3.576 ns) and passes every one within 1.5 ns.
+
+.. list-table:: Scheduled offsets, run r23, project's clock check at ss_100C_1v60
+   :header-rows: 1
+
+   * - clock pin
+     - planned (ns)
+     - measured (ns)
+   * - ``u_rx_core.u_buf_mgr.rbuf_b0_hi.u_macro/clk1``
+     - -1.0
+     - -1.159
+   * - ``u_rx_core.u_buf_mgr.rbuf_b0_lo.u_macro/clk1``
+     - -1.0
+     - -1.093
+   * - ``u_rx_core.u_buf_mgr.rbuf_b1_hi.u_macro/clk1``
+     - -1.0
+     - -1.018
+   * - ``u_rx_core.u_buf_mgr.rbuf_b1_lo.u_macro/clk1``
+     - -1.0
+     - -1.280
+   * - ``u_rx_core.u_buf_mgr.rbuf_b2_hi.u_macro/clk1``
+     - -1.0
+     - -1.135
+   * - ``u_rx_core.u_buf_mgr.rbuf_b2_lo.u_macro/clk1``
+     - -1.0
+     - -1.052
+   * - ``u_rx_core.u_ctx_engine.ctx_hi.u_macro/clk0``
+     - +0.2
+     - +0.270
+   * - ``u_rx_core.u_ctx_engine.ctx_lo.u_macro/clk0``
+     - +0.2
+     - +0.356
+
+Every ``rbuf`` port 1 pin arrives 0.018 to 0.280 ns earlier than planned, and the ``ctx`` port 0 pins 0.070 and
+0.156 ns later. The ``ctx_lo`` port 0 pin is the latest ``core_clk`` sink, at 3.933 ns, 0.044 ns after the latest
+register (3.889 ns), so on r23 the late offset sets the insertion delay, which meets the specification's 4.0 ns.
+``core_clk`` skew aside from the offsets is 0.525 ns.
+
+Worst setup slack at ss_100C_1v60 with the schedule, from the flow's report on r23's final layout and its
+extraction for that corner, whose worst setup slack equals sign-off's (+0.134 ns):
+
+.. list-table:: SRAM and context-loop paths, run r23
+   :header-rows: 1
+
+   * - paths
+     - slack (ns)
+   * - ``ctx`` reads (port 1 to the loop registers)
+     - +4.274
+   * - ``ctx`` writes (into port 0), the end of the context loop
+     - +0.347
+   * - ``rbuf`` reads (port 1 to the bank mux)
+     - +3.200
+   * - ``rbuf`` inputs (worst of all ports' pins, a port 1 chip select of ``rbuf_b2_hi``)
+     - +0.722
+   * - ``stg`` reads
+     - +4.209
+   * - ``stg`` writes
+     - +3.250
+
+The worst setup path of the run is not an SRAM or loop path: it ends at the enable of the ``cg_rx`` clock gate,
+from ``u_rx_core.u_ctx_engine.link_valid``. Hold at ff_n40C_1v95 has +0.058 ns in the functional mode and
++0.057 ns in the shift mode (sign-off), both on paths between registers. No layout of r23 was made without the
+offsets, so its worst slack without them was not measured. The latest figures without any offset are run r09's
+above.
