@@ -383,8 +383,9 @@ rebuilt from synthesis to carry the fix. The other stays open, because its fix w
        takes an access, so a write during ``rst_reg_n`` is never torn.
      - ``make eco-reset-test``, a torn-word test with a capture-window model, fails on the released RTL (see
        *Sixth review*)
-     - open in release 1.1, which carries it as a known limitation; the change in ``eco/reset_assert.patch``,
-       reviewed in *Sixth review*, passes the test and is planned as an engineering change for release 1.2
+     - open in the main line's RTL, so releases 1.1 and 1.3 carry it as a known limitation; fixed in release 1.2,
+       the change in ``eco/reset_assert.patch`` (reviewed in *Sixth review*) laid out as an engineering change on
+       release 1.1's layout, on which the test passes
    * - 8
      - The parser could miss its resynchronizing state at a receive reset while ``cg_rx`` was closed.
      - medium

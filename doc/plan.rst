@@ -1500,7 +1500,11 @@ that left the registers at 3.437 to 4.390 ns without derates. The stage balances
 run r18 a third round, where the second leaves a miss, sheds the delay buffers that drive a late unscheduled clock
 pin alone and leaves the balance as the second round's extraction measured it. On run r18 the registers arrive at
 3.457 to 4.094 ns without derates, so the skew meets the 0.7 ns limit and the latest sink is 0.094 ns over the
-4.0 ns insertion target.
+4.0 ns insertion target. Since run r23 the third round adds no repeater to a clock net. It splits a slow clock net
+between its buffer and a copy of it at the centre of the farther half of the loads, on the same input net, so no
+level is added. On run r23 the registers arrive at 3.363 to 3.889 ns without derates and the latest clock pin, the
+``ctx_lo`` write port with its +0.2 ns offset, at 3.933 ns, within the insertion target (*Run r23: clock nets split
+in the third round*).
 
 Scheduled offsets
 ~~~~~~~~~~~~~~~~~

@@ -29,7 +29,8 @@ Scheduled offsets
 
 The tree builder leaves the ``rbuf`` port 1 pins about 1 ns before the registers on its own. The clock-tree stage
 holds each scheduled pin at its offset: it takes the pin out of the latest arrival and the mean, and delays it only
-while it arrives more than a quarter of the 0.55 ns window before its planned arrival. In run r10 the tree stage
+while it arrives more than a quarter of its domain's balance window (0.30 ns in ``core_clk`` since run r22, 0.55 ns
+before) ahead of its planned arrival. In run r10 the tree stage
 left the six pins 0.81 to 0.96 ns before the mean on the estimated wires (3.16 to 3.32 ns against 4.12 ns).
 
 Worst setup slack at ss_100C_1v60 on the paths that the offset moves:

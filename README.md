@@ -8,45 +8,39 @@ clocks plus scan. The specification is [doc/plan.rst](doc/plan.rst), the ports a
 [doc/interface.rst](doc/interface.rst), [doc/integration.rst](doc/integration.rst) covers placing the block in
 the chip, and [doc/skew_schedule.rst](doc/skew_schedule.rst) gives the clock offsets and balancing.
 
-![Routed design, run r18](runs/r18_layout.png)
+![Routed design, run r23](runs/r23_layout.png)
 
-**Status: not signed off.** The latest sign-off run (`make -j3 signoff THREADS=8 "SIGNOFF_ARGS=--record -v"`
-from a checkout of commit b1c7c88, on run r18, which keeps run r17's layout through the detailed route and runs the
-engineering change stage with its third round) ends SIGNOFF OPEN: 27 checks pass, and electrical fails on one slow
-pin at ss (0.511 ns against 0.5) that stands in the pending list. Setup (+0.043 ns) and hold (+0.043 ns) meet in
-both modes at all three corners, and DRC, LVS, IR drop, clocks, mutants, crossings, placement, equivalence,
-gate-level simulation and the bench pass. The project's clock check passes `core_clk` skew (0.636 ns) and misses
-its insertion delay (4.094 ns against 4.0). Each figure names the run in [runs/](runs/README.rst) that made it,
-and *Run r18: a third round in the engineering change stage* gives the record.
+**Status: signed off on run r23.** `make -j3 signoff THREADS=8 "SIGNOFF_ARGS=--record -v"` from a clean checkout
+of commit db81e70 next to the locked limits, on run r23's stage databases, ends SIGNOFF PASS: 29 checks pass, and frozen, rebuilt, levels, faults and record have nothing to judge. Every
+project check passes, and the views read back within 0.005 ns of sign-off. Run r23 keeps run r22's layout through
+the engineering change stage's second round and runs that stage's third round at commit 406d8bd, which splits slow
+clock nets with a copy of their buffer instead of adding a repeater (*Run r23: clock nets split in the third
+round*). Its first sign-off run, from a clean checkout of 406d8bd, failed only because two pending rows of run r18
+matched nothing any more; they were removed in db81e70. Release 1.3 is this layout (see Release 1.3 below).
 
-The figures in this README are r18's, from commit b1c7c88 (stage databases to the detailed route from run r17,
-commit e40a4df, which rebuilt them from an empty build folder). Run r18 is release 1.1: the tag `v1.1` marks the
-branch `release-1.1`, which keeps r18's flow and stage inputs, and its sign-off run from a clean checkout with the
-lock in place ends SIGNOFF OPEN, with electrical open and 28 checks passing (the branch's README and its record
-*Release 1.1: sign-off of run r18 from the release branch*). The design is not signed off. The current commit's
-flow differs from r18's at detailed placement (repair buffers moved out of the macros), at the tree stage
-(branches to small regions, balanced to a window of 0.30 ns) and in the engineering change stage (a session for
-each round). Runs r20, r21 and r22, of that flow, met the tree budget at the tree stage but ended worse than r18
-after the engineering change stage (*Run r20: branches to small regions*, *Run r21: leaf buffers in the small
-regions*, *Run r22: a narrower balance window at the tree stage*), so r18 stays the best layout.
+The figures in this README are run r23's, from commit db81e70 (the same layout as 406d8bd). The main line's RTL is
+release 1.1's, so the fourth review's case 7 (a torn FIFO entry or register read at an asynchronous reset
+assertion) is a known limitation of this layout. Release 1.2, on the branch `release-1.1`, fixes it by an
+engineering change on release 1.1's layout, which is not signed off.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, 256-byte segment at the link | 34 cycles | 34 | bench `+test=workload`, r18 sign-off, b1c7c88 |
-| latency, last beat to first DSP beat | 13 core cycles | 11 | bench `+test=latency`, r18 sign-off, b1c7c88 |
-| cells (planned 37,000, `NUM_CLASSES` 4 to 12) | 74,000 at most | 56,029 synthesized; 52,654 by sign-off's count, buffers and ties aside | r17, e40a4df (r18 keeps its netlist) |
-| outline from 45% starting utilization, frozen netlist | 1.5:1 at most | core 3211.26 x 2143.36 um, 1.498 (frozen at r08); 45.5% with r17's netlist | r18, b1c7c88 |
-| setup, routed, sign-off extraction | WNS 0 | met in both modes at every corner; worst +0.043 ns (func, ss, a `ctx_lo` write); r17: -0.033 ns; r14: +0.183 ns | r18 sign-off, b1c7c88 |
-| hold, routed, sign-off extraction | 0 | met in both modes at every corner; worst +0.043 ns (ff, both modes) | r18 sign-off, b1c7c88 |
-| skew within a domain, aside from offsets | 0.7 ns | project clock check at ss: `core_clk` 0.636 ns, `reg_clk` 0.543, `rx_clk` 0.586, `tx_clk` 0.442; r17: 0.657 for `core_clk`; r14: 0.953, 0.446, 0.588, 0.444; r11: 1.335, 0.722, 0.368, 0.501 | r18, b1c7c88 |
-| `core_clk` insertion delay | 4.0 ns | 4.094 ns at a buffer manager register (miss, by the project check), mean 3.725 ns; r17: 4.114 ns; r14: 4.398 ns; r13: 4.310 ns; r12: 4.052 ns; r11: 4.727 ns | r18, b1c7c88 |
-| scheduled offsets | 1.5 ns each | `rbuf` port 1 clocks planned -1.0 ns, measured -0.413 to -1.075 ns; `ctx` port 0 clocks planned +0.2 ns, measured +0.231 and +0.327 ns | r18, b1c7c88 |
-| hold buffers | under 8% of cell area | 434 buffers, 4,344 um2, 0.60% of 722,858 um2 | r18, b1c7c88 |
-| idle standard-cell power | 15% of full load | 6.4% (3.260 mW against 50.576 mW, workload windows, final netlist at tt); r11: 24.8% | r18, b1c7c88 |
-| static IR drop per rail | 3% | 0.50% on VDD (8.95 mV), 0.49% on VSS (8.86 mV) | r18 sign-off, b1c7c88 |
-| signals on met1 to met4, met5 for power | met4 top | routed on met1 to met4, no router violation | r18, b1c7c88 |
-| coverage, lines and branches | 90% each | 99.0% and 96.9% | r18 sign-off, b1c7c88 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30 (survivors 3, 11 and 15 proved equivalent by `make proofs`), 14 of 20 | r18 sign-off, b1c7c88 |
+| throughput, 256-byte segment at the link | 34 cycles | 34 | bench `+test=workload`, r23 sign-off, db81e70 |
+| latency, last beat to first DSP beat | 13 core cycles | 11 | bench `+test=latency`, r23 sign-off, db81e70 |
+| cells (planned 37,000, `NUM_CLASSES` 4 to 12) | 74,000 at most | 56,029 synthesized; 52,654 by sign-off's count, buffers and ties aside | r17, e40a4df (r18 to r23 keep its netlist) |
+| outline from 45% starting utilization, frozen netlist | 1.5:1 at most | core 3211.26 x 2143.36 um, 1.498 (frozen at r08); 45.5% with r17's netlist | r23, db81e70 |
+| setup, routed, sign-off extraction | WNS 0 | met in both modes at every corner; worst +0.134 ns (func, ss, `link_valid` to the `cg_rx` gate); r18: +0.043 ns | r23 sign-off, db81e70 |
+| hold, routed, sign-off extraction | 0 | met in both modes at every corner; worst +0.057 ns (shift, ff); r18: +0.043 ns | r23 sign-off, db81e70 |
+| skew within a domain, aside from offsets | 0.7 ns | project clock check at ss: `core_clk` 0.525 ns, `reg_clk` 0.542, `rx_clk` 0.575, `tx_clk` 0.435; r18: 0.636, 0.543, 0.586, 0.442; r11: 1.335, 0.722, 0.368, 0.501 | r23, db81e70 |
+| `core_clk` insertion delay | 4.0 ns | 3.933 ns at the `ctx_lo` write port (+0.2 ns offset), latest register 3.889 ns, mean 3.576 ns; r18: 4.094 ns; r12: 4.052 ns; r11: 4.727 ns | r23, db81e70 |
+| scheduled offsets | 1.5 ns each | `rbuf` port 1 clocks planned -1.0 ns, measured -1.018 to -1.280 ns; `ctx` port 0 clocks planned +0.2 ns, measured +0.270 and +0.356 ns | r23, db81e70 |
+| hold buffers | under 8% of cell area | 414 buffers, 4,139 um2, 0.57% of 726,414 um2 | r23, db81e70 |
+| idle standard-cell power | 15% of full load | 6.2% (3.220 mW against 51.792 mW, workload windows, final netlist at tt); r18: 6.4%; r11: 24.8% | r23, db81e70 |
+| static IR drop per rail | 3% | 0.53% on VDD (9.52 mV), 0.52% on VSS (9.44 mV) | r23 sign-off, db81e70 |
+| slew, capacitance and fanout | kit and SDC limits | no pin over at any corner in either mode; worst signal pin 0.483 ns at an SRAM address pin (ss); r18: one pin at 0.511 ns | r23 sign-off, db81e70 |
+| signals on met1 to met4, met5 for power | met4 top | routed on met1 to met4, no router violation, no DRC or LVS error | r23 sign-off, db81e70 |
+| coverage, lines and branches | 90% each | 99.0% and 96.9% | r23 sign-off, db81e70 |
+| mutants | 26 of 30, 14 of 20 | 26 of 30 (survivors 3, 11 and 15 proved equivalent by `make proofs`), 14 of 20 | r23 sign-off, db81e70 |
 
 Every SRAM figure rests on the kit's typical-only SRAM model and is an estimate.
 
@@ -62,7 +56,7 @@ Rumur (Debian package `rumur`) runs the protocol models.
 | `make bench` | the testbench's twelve runs (the resets run twice, once with synchronizer jitter) through `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement, each saved under `build/herat_sar/STAGE/` |
 | `make route` | scan chains, clock tree, global and detailed routing |
-| `make eco` | the engineering change stage on the extracted detailed route: the `rx_clk` port subtree brought to its domain's mean, repeaters on slow nets, `core_clk` balanced on the extraction, slew, capacitance, setup and hold repaired in both modes, and the changed nets routed again, in up to three rounds, each in an `openroad` session of its own from the database that the round before wrote (kept as `round<N>_input.odb`; `ECO_ROUND=N` starts one round alone); the third repairs setup with a 0.05 ns margin, sheds delay buffers ahead of late unscheduled clock pins and leaves the balance alone; `make finish` runs it first |
+| `make eco` | the engineering change stage on the extracted detailed route: the `rx_clk` port subtree brought to its domain's mean, repeaters on slow nets, `core_clk` balanced on the extraction, slew, capacitance, setup and hold repaired in both modes, and the changed nets routed again, in up to three rounds, each in an `openroad` session of its own from the database that the round before wrote (kept as `round<N>_input.odb`; `ECO_ROUND=N` starts one round alone); the third splits slow clock nets with a copy of their buffer instead of adding a level, repairs setup with a 0.05 ns margin, sheds delay buffers ahead of late unscheduled clock pins and leaves the balance alone; `make finish` runs it first |
 | `make finish views` | fill, final database, netlists with and without supply pins, LEF, GDS and picture; SPEF, SDC and Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, one corner a session (`make -j3 views` runs the three side by side); the hold-buffer report by clock and mode |
 | `make views-check` | reads every view back and compares its timing with the sign-off run's |
 | `make signoff` | all of the above from the committed files, then the whole `signoff run` and the project's own checks side by side; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
@@ -101,75 +95,47 @@ The bench's synchronizer jitter (`tb/sync_jitter.sv`, simulation only) was added
 ## Closed and open
 
 Closed: the specification, interface, integration and review documents, the reference model and the two Murphi
-models, the RTL, the testbench (twelve runs passing, coverage 99.0% of lines and 96.9% of branches), the constraints for both modes, the
-flow from synthesis to GDS with the engineering change stage and the hand-off views, the floorplan on the frozen
-outline, the scan chains, the project's own checks with their bad inputs, and CI. On run r18 setup and hold meet
-at sign-off in both modes at every corner, and every sign-off check passes but electrical (design, size, structure, bench, equiv, coverage, antenna, gatesim, mutants, crossings, grid, macros, placement, power, parasitics, slack, corners, ir, exceptions, constrained, clocks, sdc, routing, lvs, rtl, drc and goals). The
-project's checks on r18: all eight scan chains flush, the views read back within 0.005 ns of sign-off, hold
-buffers are 0.60% of the cell area, idle power is 6.4% of full load, the outline and the feed points pass, the
-eight scheduled offsets are within 1.5 ns, and skew passes in every domain, `core_clk` included (0.636 ns, after
-1.335 on r11). The power-up test (`make -f flow/checks.mk powerup`, run again at commit b1c7c88) passes 200 of 200
-random draws, and its overlap and stuck-FIFO cases passed when the RTL last changed. Since
-r14 the `core_clk` skew is closed and the slew misses fell from 28 pins at ss to one.
+models, the RTL, the testbench (twelve runs passing, coverage 99.0% of lines and 96.9% of branches), the
+constraints for both modes, the flow from synthesis to GDS with the engineering change stage and the hand-off
+views, the floorplan on the frozen outline, the scan chains, the project's own checks with their bad inputs, and
+CI. On run r23 every sign-off check passes and so does every project check: all eight scan chains flush, the
+four-state simulation leaves no control output unknown, the views read back within 0.005 ns of sign-off, hold
+buffers are 0.57% of the cell area, idle power is 6.2% of full load, the outline and the feed points pass, the
+eight scheduled offsets are within 1.5 ns, and skew and insertion delay pass in every domain. The `core_clk`
+insertion delay took eleven runs (r11 to r14, r17, r18, r20 to r23), each with its record in
+[runs/](runs/README.rst). The power-up test (`make -f flow/checks.mk powerup`, run again at commit b1c7c88) passes
+200 of 200 random draws, and its overlap and stuck-FIFO cases passed when the RTL last changed. The pending list
+[signoff/pending](signoff/pending) is empty.
 
-Open, each in [signoff/pending](signoff/pending) with its figure, or named here. The `core_clk` insertion delay
-and the signal slew have had eight attempts each (r11 to r14, r17, r18, r20, r21), each with its record in
-[runs/](runs/README.rst).
+Open or not done:
 
-* `core_clk` insertion delay 4.094 ns against 4.0, by the project's check on r18's final layout (r17: 4.114; r14:
-  4.398; r13: 4.310; r12: 4.052; r11: 4.727). Run r20 rebuilt the tree at the tree stage: every region of at most
-  150 registers and 300 um gets a branch of repeaters from its root gate, all branches of a gate equal in stages,
-  with a budget by level in the plan's Tree section. Its latest register arrived at 3.742 ns on the detailed
-  route's extraction, inside the 3.8 ns budget, but its regions of 60 registers or fewer, driven by their last
-  repeater alone, left 975 clock pins over 0.2 ns of slew, and the engineering change stage's repairs of those
-  leaves moved the final layout to 4.112 ns of insertion and 0.806 ns of skew (*Run r20: branches to small
-  regions*). Run r21 gave such regions leaf buffers of their own (commit 4e8c7b3): the slow clock pins on the
-  detailed route fell to 85, but one branch detoured round the macros (4.063 ns), and the stage's repairs again
-  ended later, at 4.185 ns of insertion and 0.782 ns of skew (*Run r21: leaf buffers in the small regions*). Both
-  trees met their budget before the engineering change stage; what moves them after it is the stage's clock slew
-  repair, which adds a level on each net it mends, and its balancing to the new latest register. Run r22 balanced
-  the tree stage to a window of 0.30 ns (commit 6197f4e): the stage's first round then needed 28 leaf delay buffers
-  instead of 270, and after its second round the latest clock pin was at 4.192 ns derated (about 3.99 ns), but the
-  third round's repeaters on three clock nets of 21 to 24 registers ended at 4.196 ns of insertion and 0.833 ns of
-  skew. The stage also times each net that it edits without wire: a net estimated alone after the extraction is
-  read loses its parasitics and gets none (0 pF for a net with a load added 1,376 um away). Reading the extraction
-  over a placement estimate of every net gave such nets their wire but stopped the second round on EST-0104, so it
-  was reverted; the fault is open. No run of the new flow has reached sign-off.
-* Slew: one pin over 0.5 ns at ss on r18 (0.511 ns), none at tt or ff. Its cause was found at placement: the
-  resizer put a wire repeater on the straight line through `rbuf_b2_lo`, and legalizing moved it to the outer
-  channel. From run r20 on, repair buffers inside a macro's body go to the point of its keep-out edge that splits
-  the route round it (83 buffers at detailed placement on r20). No run with it has reached sign-off, and r21's
-  final layout has 87 slew misses of its own after the engineering change stage, on clock nets that the stage made long.
-* The engineering change stage had stopped in four of nine starts. r19's stop was reproduced on its saved
-  database: in one session, a destroy of a delay buffer after two rounds of repairs left the resizer holding a
-  pin that no longer existed (ORD-2018 in the reproduction, a segmentation fault in r19); the same round started
-  alone passed that step. Each round now runs in a session of its own, and all three rounds of runs r20 and r21
-  finished. r21's first start stopped on a new cause, DRT-0352 (congested guides after the antenna diodes); the
-  stage now routes every net globally again once in that case, which r21's second start took.
-  The two Tcl errors of r14 were not reproduced.
-* Antennas: the global route's first round finds 1,013 nets over the rule on r13's route, which r17 rebuilt exactly and r18 keeps (r12:
-  904, r11: 1,062), mended by 546 jumpers and 2,387 diodes. *Run r11: antennas, layer use and congestion on the
-  global route* gives the cause. Run r16 tried a wire-length limit of 400 um at placement: the first round fell
-  only to 938 and the diodes to 1,761, short of the 30% that would have taken it into the flow (*Run r16: a
-  wire-length limit at placement, judged at the global route's antenna repair*); no layer change has been tried.
 * A torn FIFO entry or register read is possible at an asynchronous reset assertion (fourth review, case 7), a
-  known limitation of release 1.1 and of the layout in this repository (*Herat-SAR integration notes*, Resets). A change that closes
-  it is in `eco/` as a patch on the RTL, with its trace in the plan's Resets section: a clock-aligned reset for the
-  registers that decide a FIFO write, a `cg_sched` enable that holds while the output stage has a beat, and a
-  register acknowledge one core cycle later. `make eco-reset-test` fails on the released RTL (16 of 16 runs, 93
-  torn or repeated words) and on the change's first version, and passes on the change. A review of the change
-  from the requirements alone found two hazards in its first version, which the revision closes (design review,
-  Sixth review); four of its cases rest on argument. The layout of the change as a functional change on
-  release 1.1's database is on the branch `release-1.1`, whose functional change stage repairs the changed nets on
-  their placement estimate; release 1.2 (tag `v1.2`) is made there. The main line's
-  `make functional-eco` is the earlier version of that stage, which timed the changed nets without wire.
-* The bench's jitter moves every bit of a pointer alike, so a pointer jump that crosses bit by bit is not simulated,
-  and three scratch mutations of the flush terms were caught by no run. Survivor 4 of the mutant draw, in the
-  power-up clear, is one that no test at the ports can see (design review, Fifth review), and the coverage of the
-  bench's chain joins on every cell of the receive buffer rests on the order in which two releases in one cycle
-  return to the free list, which the specification leaves free; no coverage point checks it.
-* The sign-off proof of a mutant runs under a fixed 20 s CPU limit that `patience` does not raise (tried again with
-  signoff 1.6d), so it counts no survivor as equivalent; `make proofs` proves survivors 3, 11 and 15.
+  known limitation of the main line's RTL and so of run r23 and releases 1.1 and 1.3 (*Herat-SAR integration
+  notes*, Resets). The change that closes it is in `eco/` as a patch on the RTL, with its trace in the plan's
+  Resets section. `make eco-reset-test` fails on the released RTL (16 of 16 runs, 93 torn or repeated words) and
+  on the change's first version, and passes on the change; four of the sixth review's cases rest on argument.
+  Release 1.2, on the branch `release-1.1`, lays the change out on release 1.1's layout; it has not been laid out
+  on run r23. The main line's `make functional-eco` is the earlier version of that stage, which timed the changed
+  nets without wire.
+* The engineering change stage times each net that it edits without wire: a net estimated alone after the
+  extraction is read loses its parasitics and gets none (0 pF for a net with a load added 1,376 um away). Reading
+  the extraction over a placement estimate of every net stopped the second round on EST-0104, so the fault is
+  open. Run r23's third-round splits were placed without an estimate, and its extraction confirmed them.
+* Run r23's third round was started alone on run r22's saved input, and its first two rounds are r22's. A full
+  `make` from an empty build folder at db81e70 is expected to give the same layout, since the stage repeated its
+  rounds exactly at the pinned thread count, but that rebuild was not run.
+* Antennas: the global route's first round finds about 1,000 nets over the rule (1,013 on r13's route), mended by
+  jumpers and diodes. *Run r11: antennas, layer use and congestion on the global route* gives the cause, and run
+  r16's wire-length limit at placement fell short of the 30% that would have taken it into the flow; no layer
+  change has been tried.
+* The bench's jitter moves every bit of a pointer alike, so a pointer jump that crosses bit by bit is not
+  simulated, and three scratch mutations of the flush terms were caught by no run. Survivor 4 of the mutant draw,
+  in the power-up clear, is one that no test at the ports can see (design review, Fifth review), and the coverage
+  of the bench's chain joins on every cell of the receive buffer rests on the order in which two releases in one
+  cycle return to the free list, which the specification leaves free; no coverage point checks it.
+* The sign-off proof of a mutant runs under a fixed 20 s CPU limit that `patience` does not raise (tried again
+  with signoff 1.6d), so it counts no survivor as equivalent; `make proofs` proves survivors 3, 11 and 15.
+* Every SRAM figure rests on the kit's typical-only SRAM model and is an estimate.
 
 ## Release 1.0
 
@@ -201,6 +167,17 @@ survivor that no bench run reaches; electrical, release 1.1's slow pin; and goal
 routed again against the change's own bounds of 80 and 300). Setup (+0.051 ns) and hold (+0.046 ns) meet, no
 changed net misses slew, and the change's views read back within 0.005 ns. **The design is not signed off.** The
 branch's README and its record *Release 1.2: the reset assertion change on release 1.1's layout* give the details.
+
+## Release 1.3
+
+Release 1.3 is run r23's layout on the main line, and the first release that is signed off. Its sign-off run is
+`make -j3 signoff THREADS=8 "SIGNOFF_ARGS=--record -v"` from a clean checkout of commit db81e70 next to the locked
+limits, with run r23's stage databases: SIGNOFF PASS (29 checks passed), every project check passes, and the views
+read back within 0.005 ns of sign-off. The release bars, `signoff run signoff/herat_sar.toml --release`, are run from a clean checkout of the release
+commit. The views (GDS, netlists with and without supply pins, LEF,
+Liberty, SPEF and SDC at three corners, and the hold-buffer report) build from that commit with `make views` and
+are not committed. The integration notes and the skew schedule give run r23's figures. The fourth review's case 7
+is a known limitation of this release, as of release 1.1.
 
 Runs r13, r14 and r17 are not releases. r13's sign-off run is `make -j3 signoff THREADS=12
 SIGNOFF_ARGS=--record` from a clean checkout of commit 3dd5bf6. r14's is `make -j3 signoff THREADS=12
