@@ -16,7 +16,7 @@ project check passes, and the views read back within 0.005 ns of sign-off. Run r
 the engineering change stage's second round and runs that stage's third round at commit 406d8bd, which splits slow
 clock nets with a copy of their buffer instead of adding a repeater (*Run r23: clock nets split in the third
 round*). Its first sign-off run, from a clean checkout of 406d8bd, failed only because two pending rows of run r18
-matched nothing any more; they were removed in db81e70. Release 1.3 is this layout (see Release 1.3 below).
+matched nothing any more; they were removed in db81e70. Release 1.3 (tag `v1.3`) is this layout, and its release bars pass (see Release 1.3 below).
 
 The figures in this README are run r23's, from commit db81e70 (the same layout as 406d8bd). The main line's RTL is
 release 1.1's, so the fourth review's case 7 (a torn FIFO entry or register read at an asynchronous reset
@@ -173,8 +173,9 @@ branch's README and its record *Release 1.2: the reset assertion change on relea
 Release 1.3 is run r23's layout on the main line, and the first release that is signed off. Its sign-off run is
 `make -j3 signoff THREADS=8 "SIGNOFF_ARGS=--record -v"` from a clean checkout of commit db81e70 next to the locked
 limits, with run r23's stage databases: SIGNOFF PASS (29 checks passed), every project check passes, and the views
-read back within 0.005 ns of sign-off. The release bars, `signoff run signoff/herat_sar.toml --release`, are run from a clean checkout of the release
-commit. The views (GDS, netlists with and without supply pins, LEF,
+read back within 0.005 ns of sign-off. The release bars, `signoff run signoff/herat_sar.toml --release -j 8` from a clean checkout of commit
+1783ce5 on the same databases, end SIGNOFF PASS (30 checks passed, the record check among them). The annotated tag
+`v1.3` marks commit 1783ce5. The views (GDS, netlists with and without supply pins, LEF,
 Liberty, SPEF and SDC at three corners, and the hold-buffer report) build from that commit with `make views` and
 are not committed. The integration notes and the skew schedule give run r23's figures. The fourth review's case 7
 is a known limitation of this release, as of release 1.1.
