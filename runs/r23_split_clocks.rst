@@ -50,6 +50,11 @@ databases ended SIGNOFF PASS, with every project check passing and the views rea
    check_views: pass views: every view read back, timing within 0.005 ns of sign-off
    check_idle_power: pass idle power: 3.220 mW is 6.2% of 51.792 mW at full load (at most 15%)
 
+The release bars, ``signoff run signoff/herat_sar.toml --release -j 8`` from a clean checkout of 1783ce5 on the same
+databases, ended ``SIGNOFF PASS herat_sar: 30 passed; not applicable: frozen, rebuilt, levels, faults``, the record
+check comparing the run with the figures that the sign-off run wrote to ``runs/signoff.csv``. Release 1.3 is this
+layout.
+
 Result
 ------
 
