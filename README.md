@@ -168,6 +168,15 @@ routed again against the change's own bounds of 80 and 300). Setup (+0.051 ns) a
 changed net misses slew, and the change's views read back within 0.005 ns. **The design is not signed off.** The
 branch's README and its record *Release 1.2: the reset assertion change on release 1.1's layout* give the details.
 
+Release 1.2.1 (tag `v1.2.1` on the same branch) makes the change again with release 1.1's slow pin mended by a
+`buf_12` halfway round `rbuf_b2_lo`, and its changed nets repaired to 20% under the slew limit. One `make signoff`
+from a clean checkout of the branch's commit 1b10b6d ran both configurations: release 1.1's ends SIGNOFF OPEN
+(electrical), and the change's SIGNOFF OPEN with 28 checks passed and no slew miss (open: mutants at 25 of 30,
+whose new survivor `make proofs` proves equivalent, and goals at 167 cells added and 519 nets routed again).
+Setup (+0.053 ns) and hold (+0.045 ns) meet. **It is not signed off**, and the project's clock check misses
+`core_clk` insertion delay on release 1.1's tree (4.097 ns). The branch's record *Release 1.2.1: the reset
+assertion change with release 1.1's slow pin mended* gives the details.
+
 ## Release 1.3
 
 Release 1.3 is run r23's layout on the main line, and the first release that is signed off. Its sign-off run is
