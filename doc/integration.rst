@@ -4,12 +4,10 @@ Herat-SAR integration notes
 Herat-SAR is delivered as one flat hard block, ``herat_sar``, built in sky130hd with ``NUM_CLASSES`` = 4 for
 75 MHz. This page gives what you need to place it in the chip and to connect and time its ports, clocks, resets,
 supplies and scan. Every figure names the run that it comes from, and the figures are those of run r23 wherever
-no other run is named. Run r23's layout meets every target of its sign-off run and passes every one of the
-project's own checks, the ``core_clk`` insertion delay included. Its sign-off run, from commit 406d8bd, still ends
-SIGNOFF FAIL (28 checks passed), because the electrical check, which finds no miss at any corner in either mode,
-fails on a pending row that no longer matches anything. That row has been removed since, and the design is signed
-off only when a sign-off run without it ends SIGNOFF PASS. If a later run replaces r23, take the figures again
-from that run's views. Figures on paths through the SRAMs rest on the kit's typical-only SRAM model and are
+no other run is named. Run r23 is release 1.3, and it is signed off: its sign-off run from commit db81e70 ends
+SIGNOFF PASS, every one of the project's own checks passes, the ``core_clk`` insertion delay included, and the
+release bars pass at commit 1783ce5. The fourth review's case 7 is a known limitation of this release (see
+Resets). If a later run replaces r23, take the figures again from that run's views. Figures on paths through the SRAMs rest on the kit's typical-only SRAM model and are
 estimates (see Estimates below).
 
 Outline and pins
