@@ -32,8 +32,11 @@ How it was run
 The third round was started alone (``ECO_ROUND=3``) on run r22's saved third-round input, the database that r22's
 second round wrote, with that database's extraction made again in a session of its own (r22's third round had
 overwritten the second round's). The first two rounds' code is the same at 406d8bd as at r22's commit, and at the
-pinned thread count the stage repeated earlier rounds exactly (*Run r20: branches to small regions*), so a full
-``make`` from an empty build folder is expected to give the same layout; that full rebuild was not run. The stage's
+pinned thread count the stage repeated earlier rounds exactly (*Run r20: branches to small regions*). After the
+release, ``make eco`` at commit bbaff0c ran all three rounds from run r22's detailed route in a build folder of its
+own: every round's log line matched, and its final database is byte for byte run r23's (its SPEF differs only in
+the date line). The stages before it were not run again: each one's content stamp matched the release commit's
+scripts at sign-off, so ``make`` kept them. A full ``make`` from an empty build folder was not run. The stage's
 input stamp was then written by ``make`` for 406d8bd, and ``make -j3 signoff THREADS=8 "SIGNOFF_ARGS=--record -v"``
 ran the finishing stage, the views, the sign-off run and the project's checks from a clean checkout of 406d8bd
 next to the locked limits.

@@ -121,9 +121,9 @@ Open or not done:
   extraction is read loses its parasitics and gets none (0 pF for a net with a load added 1,376 um away). Reading
   the extraction over a placement estimate of every net stopped the second round on EST-0104, so the fault is
   open. Run r23's third-round splits were placed without an estimate, and its extraction confirmed them.
-* Run r23's third round was started alone on run r22's saved input, and its first two rounds are r22's. A full
-  `make` from an empty build folder at db81e70 is expected to give the same layout, since the stage repeated its
-  rounds exactly at the pinned thread count, but that rebuild was not run.
+* Run r23's third round was first started alone on run r22's saved input. `make eco` at bbaff0c then ran all three
+  rounds from r22's detailed route and wrote a database byte for byte r23's. The earlier stages kept their content
+  stamps through sign-off, but a full `make` from an empty build folder has not been run.
 * Antennas: the global route's first round finds about 1,000 nets over the rule (1,013 on r13's route), mended by
   jumpers and diodes. *Run r11: antennas, layer use and congestion on the global route* gives the cause, and run
   r16's wire-length limit at placement fell short of the 30% that would have taken it into the flow; no layer
