@@ -194,5 +194,5 @@ SIGNOFF_ARGS=--record` from a clean checkout of commit 3dd5bf6. r14's is `make -
 "SIGNOFF_ARGS=--record -v"` from a clean checkout of commit 159e0b4 with r14's stage databases. r17's is `make -j3
 signoff THREADS=8 "SIGNOFF_ARGS=--record -v"` from a clean checkout of commit e40a4df with an empty build folder,
 and r18's the same command from a checkout of commit b1c7c88 with r17's stage databases to the detailed route;
-r18's figures are in `runs/signoff.csv` for the record check of later runs. Their views' read-back passes, every
+Their figures were replaced in `runs/signoff.csv` by run r23's, which the record check of later runs compares to. Their views' read-back passes, every
 view within 0.005 ns of sign-off.
