@@ -472,6 +472,8 @@ foreach name $slow_pins {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 legalize_new_cells
 progress "placed the new cells"
+# The database with the patch placed, before any repair
+write_db $eco_dir/placed.odb
 
 # List the nets that are new, whose pins changed, or that reach a new or
 # moved cell
@@ -717,6 +719,65 @@ puts "functional_eco: $far_buffers buffers for far loads"
 legalize_new_cells
 global_connect
 progress "legalized the repair"
+
+# List every cell that the repair added by the first cell ahead of it that
+# is not an added buffer, new or released, with its place, and count the
+# cells added and the nets changed so far
+proc repair_breakdown {file} {
+    set block [ord::get_db_block]
+    set patch_cells [dict create]
+    foreach inst $::new_cells {
+        dict set patch_cells [$inst getName] 1
+    }
+    set out [open $file w]
+    set added 0
+    set repair 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::instances_before $name] || [[$inst getMaster] getName] in $::physical} {
+            continue
+        }
+        incr added
+        if {[dict exists $patch_cells $name]} {
+            continue
+        }
+        incr repair
+        # Walk back through added buffers to the first cell that is not one
+        set root $inst
+        for {set step 0} {$step < 20} {incr step} {
+            set input ""
+            foreach iterm [$root getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    set input [$iterm getNet]
+                    break
+                }
+            }
+            if {$input eq "" || [$input getFirstOutput] eq "NULL"} {
+                break
+            }
+            set driver [[$input getFirstOutput] getInst]
+            set root $driver
+            if {[dict exists $::instances_before [$driver getName]] || [dict exists $patch_cells [$driver getName]]} {
+                break
+            }
+        }
+        set kind [expr {[dict exists $::instances_before [$root getName]] ? "released" : "new"}]
+        set box [$inst getBBox]
+        puts $out [format "%-28s %-26s from %-8s %-28s %-26s at (%.0f, %.0f)" $name [[$inst getMaster] getName] $kind \
+            [$root getName] [[$root getMaster] getName] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    }
+    close $out
+    set changed [llength [changed_nets]]
+    puts "functional_eco: $added cells added, $repair by the repair, $changed nets changed before routing (list in $file)"
+}
+repair_breakdown $eco_dir/repair_cells.txt
+write_db $eco_dir/repaired.odb
+progress "wrote the repaired layout before routing"
+# FECO_STOP=repair ends the stage here, to judge the repair before any routing
+if {[info exists ::env(FECO_STOP)] && $::env(FECO_STOP) eq "repair"} {
+    puts "functional_eco: stopped after the repair (FECO_STOP=repair)"
+    exit
+}
 
 # Take the wires off every changed net
 set rerouted_nets [changed_nets]
