@@ -268,6 +268,16 @@ estimate. r01, r02 and r04 ran flow scripts ahead of their first commit, on the 
      - 0
      - 727,823
      - core_clk 3.934 / 0.525 (project check), reg_clk 0.542, rx_clk 0.586, tx_clk 0.435 skew
+   * - r25, every stage rebuilt from an empty build folder; the change laid out again, and four repair trials
+     - 80113c5 (rebuild and released sign-off), 9d3af5c (the change)
+     - sign-off
+     - +0.134 (released sign-off, func, ss); -0.020 on the detailed route, as r22
+     - 0
+     - +0.057 (released sign-off, shift, ff)
+     - 0
+     - 0
+     - 726,414
+     - core_clk 3.933 / 0.525 (project check), reg_clk 0.542, rx_clk 0.575, tx_clk 0.435 skew, as r23
 
 Release 1.1 is run r18, signed off again from the branch ``release-1.1`` with the lock check in place (SIGNOFF OPEN,
 28 checks passing, electrical open); its record is on that branch.
@@ -275,4 +285,4 @@ Release 1.1 is run r18, signed off again from the branch ``release-1.1`` with th
 Records: `r01 and r02 <r01_synthesis.rst>`_, `r03 and r05 <r03_place.rst>`_, `r04 <r04_backend_trial.rst>`_,
 `r06 and r07 <r06_edge_rows.rst>`_, `r08 and r09 <r08_frozen_netlist.rst>`_, `r10 <r10_skew_schedule.rst>`_, `r11 <r11_moves_before_route.rst>`_ (with `antennas <r11_antennas.rst>`_,
 `idle power <r11_idle_power.rst>`_ and `views <r11_views.rst>`_), `r12 <r12_closure.rst>`_, `r13 <r13_closure.rst>`_, `r14 <r14_closure.rst>`_, `r16 <r16_antenna_trial.rst>`_,
-`r17 <r17_closure.rst>`_, `r18 <r18_third_round.rst>`_, `r19 <r19_route_following.rst>`_, `r20 <r20_branches.rst>`_, `r21 <r21_leaf_buffers.rst>`_, `r22 <r22_tree_window.rst>`_, `r23 <r23_split_clocks.rst>`_, `r24 <r24_reset_change.rst>`_.
+`r17 <r17_closure.rst>`_, `r18 <r18_third_round.rst>`_, `r19 <r19_route_following.rst>`_, `r20 <r20_branches.rst>`_, `r21 <r21_leaf_buffers.rst>`_, `r22 <r22_tree_window.rst>`_, `r23 <r23_split_clocks.rst>`_, `r24 <r24_reset_change.rst>`_, `r25 <r25_rebuild_and_repair.rst>`_.

@@ -16,12 +16,16 @@ project check passes, and the views read back within 0.005 ns of sign-off. Run r
 the engineering change stage's second round and runs that stage's third round at commit 406d8bd, which splits slow
 clock nets with a copy of their buffer instead of adding a repeater (*Run r23: clock nets split in the third
 round*). Its first sign-off run, from a clean checkout of 406d8bd, failed only because two pending rows of run r18
-matched nothing any more; they were removed in db81e70. Release 1.3 (tag `v1.3`) is this layout, and its release bars pass (see Release 1.3 below).
+matched nothing any more; they were removed in db81e70. Release 1.3 (tag `v1.3`) is this layout, and its release bars pass (see Release 1.3 below). Run r25
+rebuilt every stage from an empty build folder at commit 80113c5 and reached the same layout figures, and the
+released configuration passed again there (SIGNOFF PASS, 29 checks, every project check passing; *Run r25: the
+layout rebuilt from an empty build folder, and the change's repair*).
 
 The figures in this README are run r23's, from commit db81e70 (the same layout as 406d8bd). The main line's RTL is
 release 1.1's, so the fourth review's case 7 (a torn FIFO entry or register read at an asynchronous reset
 assertion) is a known limitation of this layout. Release 1.4 (run r24) lays the fix out as a functional change on
-this layout, with its own sign-off configuration, which ends SIGNOFF OPEN (goals and mutants open; every other check passes) (see Release 1.4 below). Release 1.2, on the
+this layout, with its own sign-off configuration, which ends SIGNOFF OPEN (its own goals open, and mutants open as a `tool:` row; every other check passes)
+(see Release 1.4 below). Release 1.2, on the
 branch `release-1.1`, made the same change on release 1.1's layout, which is not signed off.
 
 | target (the specification's) | limit | measured | run, commit |
@@ -69,7 +73,7 @@ Rumur (Debian package `rumur`) runs the protocol models.
 | `make proofs` | Yosys proofs that chosen mutants change no output |
 | `make tree-table` | the `core_clk` path of each root gate's latest and earliest register on the final layout at ss, stage by stage, with each net's length and layers |
 | `make eco-reset-test` | the reset assertion change of `eco/`: its torn-word test on the released RTL and on the change's first version, which must fail, and on the patched copy, which must pass |
-| `make functional-eco` | the reset assertion change of `eco/` laid out as a functional change on the final database: the patched copy of the RTL synthesized, the changed cones copied in, new cells placed beside their loads, the changed nets repaired, released wires within 1% of the slew limit split, a mend round on the change's own extraction, and only the changed nets routed again, into `build/herat_sar/functional_eco/` |
+| `make functional-eco` | the reset assertion change of `eco/` laid out as a functional change on the final database: the patched copy of the RTL synthesized, the changed cones copied in, new cells placed beside their loads, the changed nets repaired, released wires within 1% of the slew limit split, a mend round on the change's own extraction, and only the changed nets routed again, into `build/herat_sar/functional_eco/`, with the placed patch and the repaired layout saved before routing and the repair's cells listed in `repair_cells.txt`; `FECO_STOP=repair` in the environment of `openroad flow/functional_eco.tcl` ends the stage there |
 | `make functional-eco-views` | the change's views at three corners, one corner a session, and its hold-buffer report, into `build/herat_sar/functional_eco/final/` |
 | `make functional-eco-checks` | the project's own checks on the change's database and patched RTL |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
@@ -106,10 +110,12 @@ four-state simulation leaves no control output unknown, the views read back with
 buffers are 0.57% of the cell area, idle power is 6.2% of full load, the outline and the feed points pass, the
 eight scheduled offsets are within 1.5 ns, and skew and insertion delay pass in every domain. The `core_clk`
 insertion delay took eleven runs (r11 to r14, r17, r18, r20 to r23), each with its record in
-[runs/](runs/README.rst). The power-up test (`make -f flow/checks.mk powerup`, run again at commit b1c7c88) passes
+[runs/](runs/README.rst). Run r25 rebuilt every stage from an empty build folder at commit 80113c5 (`make -j3 views THREADS=8`, an hour and
+three quarters), and the layout's figures equal run r23's; the released configuration then passed again (SIGNOFF
+PASS, 29 checks) with every project check. The power-up test (`make -f flow/checks.mk powerup`, run again at commit b1c7c88) passes
 200 of 200 random draws, and its overlap and stuck-FIFO cases passed when the RTL last changed. The pending list
-[signoff/pending](signoff/pending) holds only the reset assertion change's rows (goals and mutants of its own
-configuration); the released configuration has none.
+[signoff/pending](signoff/pending) holds only the reset assertion change's rows (its goals, and its mutant figure as a
+`tool:` row); the released configuration has none.
 
 Open or not done:
 
@@ -120,16 +126,18 @@ Open or not done:
   on the change's first version, and passes on the change; four of the sixth review's cases rest on argument.
   Release 1.4 (run r24) lays the change out on run r23's layout. Its configuration is not signed off. Its goals are
   open: 156 cells added against the change's own bound of 80, and 494 nets routed again by sign-off's count
-  against 300. Its mutant figure is open too: 25 of 30 on the patched RTL against 26. The new survivor 19 is proved
-  equivalent by `make proofs`, as are survivors 3, 11 and 15, but sign-off's own proof decides none of them.
+  against 300. Run r25 tried four repairs that add fewer cells (*Run r25: the layout rebuilt from an empty build folder, and the
+  change's repair*): the fewest before routing were 107 cells, and that repair then left 35 released drivers over a
+  limit after routing; no trial reached the bounds, which are not relaxed. Its mutant figure is open too, as a
+  `tool:` row: 25 of 30 on the patched RTL against 26. The new survivor 19 is proved equivalent by `make proofs`,
+  as are survivors 3, 11 and 15, the project's own check standing in, but sign-off's proof of a mutant runs under
+  `prlimit --cpu=20` whatever `patience` is (patience 40 tried on the change's configuration in run r25), although
+  its help says that patience multiplies every tool's time-out.
 * The engineering change stage (`make eco`, not the functional change stage, which estimates every net) times each
   net that it edits without wire: a net estimated alone after the
   extraction is read loses its parasitics and gets none (0 pF for a net with a load added 1,376 um away). Reading
   the extraction over a placement estimate of every net stopped the second round on EST-0104, so the fault is
   open. Run r23's third-round splits were placed without an estimate, and its extraction confirmed them.
-* Run r23's third round was first started alone on run r22's saved input. `make eco` at bbaff0c then ran all three
-  rounds from r22's detailed route and wrote a database byte for byte r23's. The earlier stages kept their content
-  stamps through sign-off, but a full `make` from an empty build folder has not been run.
 * Antennas: the global route's first round finds about 1,000 nets over the rule (1,013 on r13's route), mended by
   jumpers and diodes. *Run r11: antennas, layer use and congestion on the global route* gives the cause, and run
   r16's wire-length limit at placement fell short of the 30% that would have taken it into the flow; no layer
@@ -140,7 +148,8 @@ Open or not done:
   of the bench's chain joins on every cell of the receive buffer rests on the order in which two releases in one
   cycle return to the free list, which the specification leaves free; no coverage point checks it.
 * The sign-off proof of a mutant runs under a fixed 20 s CPU limit that `patience` does not raise (tried again
-  with signoff 1.6d), so it counts no survivor as equivalent; `make proofs` proves survivors 3, 11 and 15.
+  with signoff 1.6d, and at patience 40 on the change's configuration in run r25), so it counts no survivor as
+  equivalent; `make proofs` proves survivors 3, 11 and 15, and on the patched RTL 15 and 19.
 * Every SRAM figure rests on the kit's typical-only SRAM model and is an estimate.
 
 ## Release 1.0
@@ -227,7 +236,12 @@ within 0.005 ns. **Release 1.4 is not signed off.**
 | mutants (26 needed) | 26 of 30 | 25 of 30 |
 
 The 156 cells are the patch's 61, 72 repair buffers, 17 drive buffers, 4 far-load buffers and 2 `buf_12` on released
-wires within 1% of the slew limit. The record is *Run r24: the reset assertion change on run r23's layout*, and the
+wires within 1% of the slew limit. Run r25 ran both halves again on a build folder rebuilt from empty: the released half from a
+clean checkout of 80113c5 (SIGNOFF PASS, 29 checks) and the change's half from a clean checkout of 9d3af5c, whose
+stage only adds a report and a stop point. The change's verdict and every figure above came out the same (SIGNOFF
+OPEN, 28 passed; open: goals, and mutants as a `tool:` row), and the recorded figures equal those in
+`runs/signoff.csv`. Four repair trials of run r25 did not reach the goals (*Run r25: the layout rebuilt from an
+empty build folder, and the change's repair*). The record is *Run r24: the reset assertion change on run r23's layout*, and the
 picture `runs/r24_layout.png` shows the change's cells. The annotated tag `v1.4` marks the commit of this record.
 
 Runs r13, r14 and r17 are not releases. r13's sign-off run is `make -j3 signoff THREADS=12
