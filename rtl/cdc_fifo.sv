@@ -12,6 +12,7 @@ module cdc_fifo #(
 
     input  logic             write_clk,
     input  logic             write_rst_n,
+    input  logic             write_rst_aligned_n,
     input  logic             memory_clk,
     output logic             memory_write,
     input  logic             write_valid,
@@ -129,9 +130,12 @@ module cdc_fifo #(
     // acknowledge of an earlier flush is never taken for this one. It falls once the far side acknowledges
     // and both pointers read zero here. The request, the acknowledge and the pointers have no reset, so a
     // second reset never withdraws a raised request or ends a flush that the far side still holds. Only an
-    // overlap of both resets clears the acknowledges.
-    always_ff @(posedge write_clk or negedge write_rst_n) begin
-        if (!write_rst_n) begin
+    // overlap of both resets clears the acknowledges. The pending flag takes the aligned reset and is set one edge
+    // after assertion, because it holds back the write enable, and an asynchronous set could change that enable
+    // inside the capture window of the storage and the pointer. The request still rises at the first edge, from the
+    // reset itself.
+    always_ff @(posedge write_clk or negedge write_rst_aligned_n) begin
+        if (!write_rst_aligned_n) begin
             write_pending <= 1'b1;
         end else if (write_request) begin
             write_pending <= 1'b0;
@@ -146,7 +150,7 @@ module cdc_fifo #(
                 write_request <= 1'b0;
             end
         end else begin
-            write_request <= write_request | write_pending;
+            write_request <= write_request | write_pending | ~write_rst_n;
         end
     end
 

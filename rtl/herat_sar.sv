@@ -71,6 +71,8 @@ module herat_sar #(
     logic rx_rst_n;
     logic tx_rst_n;
     logic reg_rst_n;
+    logic core_rst_aligned_n;
+    logic rx_rst_aligned_n;
     logic clk_rx;
     logic clk_buf;
     logic clk_out;
@@ -202,31 +204,39 @@ module herat_sar #(
 
     // Release each domain reset on its own clock
     reset_sync u_core_reset_sync (
-        .clk       (core_clk_free),
-        .rst_in_n  (rst_core_n),
-        .scan_mode (scan_mode),
-        .rst_out_n (core_rst_n)
+        .clk           (core_clk_free),
+        .rst_in_n      (rst_core_n),
+        .scan_mode     (scan_mode),
+        .rst_out_n     (core_rst_n),
+        .rst_aligned_n (core_rst_aligned_n)
     );
 
     reset_sync u_rx_reset_sync (
-        .clk       (rx_clk_free),
-        .rst_in_n  (rst_rx_n),
-        .scan_mode (scan_mode),
-        .rst_out_n (rx_rst_n)
+        .clk           (rx_clk_free),
+        .rst_in_n      (rst_rx_n),
+        .scan_mode     (scan_mode),
+        .rst_out_n     (rx_rst_n),
+        .rst_aligned_n (rx_rst_aligned_n)
     );
 
     reset_sync u_tx_reset_sync (
-        .clk       (tx_clk_free),
-        .rst_in_n  (rst_tx_n),
-        .scan_mode (scan_mode),
-        .rst_out_n (tx_rst_n)
+        .clk           (tx_clk_free),
+        .rst_in_n      (rst_tx_n),
+        .scan_mode     (scan_mode),
+        .rst_out_n     (tx_rst_n),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .rst_aligned_n ()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     reset_sync u_reg_reset_sync (
-        .clk       (reg_clk_free),
-        .rst_in_n  (rst_reg_n),
-        .scan_mode (scan_mode),
-        .rst_out_n (reg_rst_n)
+        .clk           (reg_clk_free),
+        .rst_in_n      (rst_reg_n),
+        .scan_mode     (scan_mode),
+        .rst_out_n     (reg_rst_n),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .rst_aligned_n ()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     // Gate the core subtrees at the root
@@ -297,67 +307,70 @@ module herat_sar #(
 
     // Link receive
     rx_port u_rx_port (
-        .clk         (rx_clk_free),
-        .rst_n       (rx_rst_n),
-        .beat_clk    (clk_rx_fifo),
-        .beat_load   (rx_beat_load),
-        .scan_mode   (scan_mode),
-        .rx_valid    (rx_valid),
-        .rx_ready    (rx_ready),
-        .rx_data     (rx_data),
-        .rx_sop      (rx_sop),
-        .rx_eop      (rx_eop),
-        .rx_mod      (rx_mod),
-        .rx_err      (rx_err),
-        .core_ready  (core_ready),
-        .write_valid (rx_write_valid),
-        .write_data  (rx_write_data),
-        .write_free  (rx_write_free),
-        .write_flush (rx_write_flush)
+        .clk           (rx_clk_free),
+        .rst_n         (rx_rst_n),
+        .rst_aligned_n (rx_rst_aligned_n),
+        .beat_clk      (clk_rx_fifo),
+        .beat_load     (rx_beat_load),
+        .scan_mode     (scan_mode),
+        .rx_valid      (rx_valid),
+        .rx_ready      (rx_ready),
+        .rx_data       (rx_data),
+        .rx_sop        (rx_sop),
+        .rx_eop        (rx_eop),
+        .rx_mod        (rx_mod),
+        .rx_err        (rx_err),
+        .core_ready    (core_ready),
+        .write_valid   (rx_write_valid),
+        .write_data    (rx_write_data),
+        .write_free    (rx_write_free),
+        .write_flush   (rx_write_flush)
     );
 
     rx_fifo u_rx_fifo (
-        .scan_mode    (scan_mode),
-        .write_clk    (rx_clk_free),
-        .write_rst_n  (rx_rst_n),
-        .memory_clk   (clk_rx_fifo),
-        .memory_write (rx_fifo_write),
-        .write_valid  (rx_write_valid),
-        .write_data   (rx_write_data),
-        .write_free   (rx_write_free),
-        .write_flush  (rx_write_flush),
-        .read_clk     (core_clk_free),
-        .read_rst_n   (core_rst_n),
-        .rxf_valid    (rxf_valid),
-        .rxf_ready    (rxf_ready),
-        .rxf_data     (rxf_data),
-        .rxf_sop      (rxf_sop),
-        .rxf_eop      (rxf_eop),
-        .rxf_mod      (rxf_mod),
-        .rxf_err      (rxf_err),
-        .rxf_flush    (rxf_flush)
+        .scan_mode           (scan_mode),
+        .write_clk           (rx_clk_free),
+        .write_rst_n         (rx_rst_n),
+        .write_rst_aligned_n (rx_rst_aligned_n),
+        .memory_clk          (clk_rx_fifo),
+        .memory_write        (rx_fifo_write),
+        .write_valid         (rx_write_valid),
+        .write_data          (rx_write_data),
+        .write_free          (rx_write_free),
+        .write_flush         (rx_write_flush),
+        .read_clk            (core_clk_free),
+        .read_rst_n          (core_rst_n),
+        .rxf_valid           (rxf_valid),
+        .rxf_ready           (rxf_ready),
+        .rxf_data            (rxf_data),
+        .rxf_sop             (rxf_sop),
+        .rxf_eop             (rxf_eop),
+        .rxf_mod             (rxf_mod),
+        .rxf_err             (rxf_err),
+        .rxf_flush           (rxf_flush)
     );
 
     // Link transmit
     tx_fifo u_tx_fifo (
-        .scan_mode    (scan_mode),
-        .write_clk    (core_clk_free),
-        .write_rst_n  (core_rst_n),
-        .memory_clk   (clk_tx_fifo),
-        .memory_write (tx_fifo_write),
-        .txf_valid    (txf_valid),
-        .txf_ready    (txf_ready),
-        .txf_data     (txf_data),
-        .txf_sop      (txf_sop),
-        .txf_eop      (txf_eop),
-        .txf_mod      (txf_mod),
-        .txf_flush    (txf_flush),
-        .read_clk     (tx_clk_free),
-        .read_rst_n   (tx_rst_n),
-        .read_valid   (tx_read_valid),
-        .read_ready   (tx_read_ready),
-        .read_data    (tx_read_data),
-        .read_flush   (tx_read_flush)
+        .scan_mode           (scan_mode),
+        .write_clk           (core_clk_free),
+        .write_rst_n         (core_rst_n),
+        .write_rst_aligned_n (core_rst_aligned_n),
+        .memory_clk          (clk_tx_fifo),
+        .memory_write        (tx_fifo_write),
+        .txf_valid           (txf_valid),
+        .txf_ready           (txf_ready),
+        .txf_data            (txf_data),
+        .txf_sop             (txf_sop),
+        .txf_eop             (txf_eop),
+        .txf_mod             (txf_mod),
+        .txf_flush           (txf_flush),
+        .read_clk            (tx_clk_free),
+        .read_rst_n          (tx_rst_n),
+        .read_valid          (tx_read_valid),
+        .read_ready          (tx_read_ready),
+        .read_data           (tx_read_data),
+        .read_flush          (tx_read_flush)
     );
 
     tx_port u_tx_port (
@@ -404,6 +417,7 @@ module herat_sar #(
         .clk_reg                (clk_reg),
         .clk_count              (clk_count),
         .core_rst_n             (core_rst_n),
+        .core_rst_aligned_n     (core_rst_aligned_n),
         .port_rst_n             (reg_rst_n),
         .scan_mode              (scan_mode),
         .request_toggle         (request_toggle),
@@ -527,6 +541,7 @@ module herat_sar #(
         .core_clk_free      (core_clk_free),
         .clk_sched          (clk_sched),
         .core_rst_n         (core_rst_n),
+        .core_rst_aligned_n (core_rst_aligned_n),
         .cfg_mtu            (cfg_mtu),
         .cfg_local_id       (cfg_local_id),
         .cfg_quantum        (cfg_quantum),

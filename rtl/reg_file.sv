@@ -7,6 +7,7 @@ module reg_file #(
     input  logic                               clk_reg,
     input  logic                               clk_count,
     input  logic                               core_rst_n,
+    input  logic                               core_rst_aligned_n,
     input  logic                               port_rst_n,
     input  logic                               scan_mode,
 
@@ -58,6 +59,8 @@ module reg_file #(
     logic                   flush;
     logic                   busy;
     logic                   access;
+    logic                   served;
+    logic                   acknowledge_due;
     logic                   config_write;
     logic                   global_select;
     logic [5:0]             global_word;
@@ -118,7 +121,7 @@ module reg_file #(
         if (!core_rst_n) begin
             busy <= 1'b0;
         end else begin
-            busy <= ~busy & (request_synced ^ acknowledge_toggle) & core_ready & ~flush;
+            busy <= ~busy & ~served & ~acknowledge_due & (request_synced ^ acknowledge_toggle) & core_ready & ~flush;
         end
     end
 
@@ -131,10 +134,32 @@ module reg_file #(
     assign cg_reg_enable = busy;
     assign cg_count_enable = (busy & hold_write) | (|class_increment) | (|global_increment);
 
+    // Acknowledge two edges after the access
+    // A core reset asserted while the read data is captured can tear it, because the sources of the read value and
+    // the access itself are cleared asynchronously. The core reset then holds served at 0, so a torn word is never
+    // acknowledged, and the request waits through the reset and is served again. The toggle steps from a copy of
+    // served on the aligned reset, because served itself can fall inside the toggle's capture window, and a toggle
+    // that goes metastable there can show the port a step that it never makes.
+    always_ff @(posedge core_clk_free or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            served <= 1'b0;
+        end else begin
+            served <= access;
+        end
+    end
+
+    always_ff @(posedge core_clk_free or negedge core_rst_aligned_n) begin
+        if (!core_rst_aligned_n) begin
+            acknowledge_due <= 1'b0;
+        end else begin
+            acknowledge_due <= served;
+        end
+    end
+
     // Acknowledge toggle
     // It has no reset, so that a request made before a core reset is still served after it.
     always_ff @(posedge core_clk_free) begin
-        if (flush || access) begin
+        if (flush || acknowledge_due) begin
             acknowledge_toggle <= request_synced;
         end
     end
@@ -155,15 +180,11 @@ module reg_file #(
     always_ff @(posedge clk_reg or negedge core_rst_n) begin
         if (!core_rst_n) begin
             cfg_mtu <= 9'd256;
-            cfg_local_id <= 16'd0;
             cfg_timeout <= 12'd0;
             cfg_tick <= 16'd74;
         end else if (config_write && global_select) begin
             if (global_word == 6'd1 && mtu_allowed) begin
                 cfg_mtu <= hold_data[8:0];
-            end
-            if (global_word == 6'd2) begin
-                cfg_local_id <= hold_data[15:0];
             end
             if (global_word == 6'd3) begin
                 cfg_timeout <= hold_data[11:0];
@@ -171,6 +192,16 @@ module reg_file #(
             if (global_word == 6'd4) begin
                 cfg_tick <= hold_data[15:0];
             end
+        end
+    end
+
+    // Keep the local ID on the aligned reset
+    // The transmit scheduler puts it into header beats, so it changes only after an edge, as the output count does.
+    always_ff @(posedge clk_reg or negedge core_rst_aligned_n) begin
+        if (!core_rst_aligned_n) begin
+            cfg_local_id <= 16'd0;
+        end else if (config_write && global_select && global_word == 6'd2) begin
+            cfg_local_id <= hold_data[15:0];
         end
     end
 

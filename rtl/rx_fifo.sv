@@ -5,6 +5,7 @@ module rx_fifo (
 
     input  logic        write_clk,
     input  logic        write_rst_n,
+    input  logic        write_rst_aligned_n,
     input  logic        memory_clk,
     output logic        memory_write,
     input  logic        write_valid,
@@ -30,22 +31,23 @@ module rx_fifo (
     cdc_fifo #(
         .WIDTH (70)
     ) u_fifo (
-        .scan_mode    (scan_mode),
-        .write_clk    (write_clk),
-        .write_rst_n  (write_rst_n),
-        .memory_clk   (memory_clk),
-        .memory_write (memory_write),
-        .write_valid  (write_valid),
-        .write_ready  (),
-        .write_data   (write_data),
-        .write_free   (write_free),
-        .write_flush  (write_flush),
-        .read_clk     (read_clk),
-        .read_rst_n   (read_rst_n),
-        .read_valid   (rxf_valid),
-        .read_ready   (rxf_ready),
-        .read_data    (read_word),
-        .read_flush   (rxf_flush)
+        .scan_mode           (scan_mode),
+        .write_clk           (write_clk),
+        .write_rst_n         (write_rst_n),
+        .write_rst_aligned_n (write_rst_aligned_n),
+        .memory_clk          (memory_clk),
+        .memory_write        (memory_write),
+        .write_valid         (write_valid),
+        .write_ready         (),
+        .write_data          (write_data),
+        .write_free          (write_free),
+        .write_flush         (write_flush),
+        .read_clk            (read_clk),
+        .read_rst_n          (read_rst_n),
+        .read_valid          (rxf_valid),
+        .read_ready          (rxf_ready),
+        .read_data           (read_word),
+        .read_flush          (rxf_flush)
     );
 
     // Split the entry into its fields

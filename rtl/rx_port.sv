@@ -3,6 +3,7 @@
 module rx_port (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        rst_aligned_n,
     input  logic        beat_clk,
     input  logic        scan_mode,
 
@@ -24,6 +25,7 @@ module rx_port (
 );
 
     logic core_ready_synced;
+    logic beat_ready;
     logic beat_valid;
     logic accept;
 
@@ -37,12 +39,17 @@ module rx_port (
     // Offer ready only with room for the registered beat and one more
     // The free count comes straight from flip-flops, so ready is not registered again. A registered ready
     // would add a cycle to the pointer loop and stall the link at full rate with eight entries.
-    assign rx_ready = core_ready_synced & ~write_flush & (write_free > {3'd0, beat_valid});
-    assign accept = rx_valid & rx_ready;
+    assign beat_ready = core_ready_synced & ~write_flush & (write_free > {3'd0, beat_valid});
+    assign accept = rx_valid & beat_ready;
+
+    // Close ready at the reset port
+    // The beat register and its flag load from beat_ready, which changes only at edges, so they agree with each other
+    // at every edge. A beat loaded after the reset port falls is dropped by the aligned reset before it is written.
+    assign rx_ready = beat_ready & rst_n;
 
     // Register the link beat
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge rst_aligned_n) begin
+        if (!rst_aligned_n) begin
             beat_valid <= 1'b0;
         end else begin
             beat_valid <= accept;

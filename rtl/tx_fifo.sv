@@ -5,6 +5,7 @@ module tx_fifo (
 
     input  logic        write_clk,
     input  logic        write_rst_n,
+    input  logic        write_rst_aligned_n,
     input  logic        memory_clk,
     output logic        memory_write,
     input  logic        txf_valid,
@@ -33,22 +34,23 @@ module tx_fifo (
         .LAST_BIT      (65),
         .START_ENTRIES (5)
     ) u_fifo (
-        .scan_mode    (scan_mode),
-        .write_clk    (write_clk),
-        .write_rst_n  (write_rst_n),
-        .memory_clk   (memory_clk),
-        .memory_write (memory_write),
-        .write_valid  (txf_valid),
-        .write_ready  (txf_ready),
-        .write_data   ({txf_mod, txf_eop, txf_sop, txf_data}),
-        .write_free   (),
-        .write_flush  (txf_flush),
-        .read_clk     (read_clk),
-        .read_rst_n   (read_rst_n),
-        .read_valid   (read_valid),
-        .read_ready   (read_ready),
-        .read_data    (read_data),
-        .read_flush   (read_flush)
+        .scan_mode           (scan_mode),
+        .write_clk           (write_clk),
+        .write_rst_n         (write_rst_n),
+        .write_rst_aligned_n (write_rst_aligned_n),
+        .memory_clk          (memory_clk),
+        .memory_write        (memory_write),
+        .write_valid         (txf_valid),
+        .write_ready         (txf_ready),
+        .write_data          ({txf_mod, txf_eop, txf_sop, txf_data}),
+        .write_free          (),
+        .write_flush         (txf_flush),
+        .read_clk            (read_clk),
+        .read_rst_n          (read_rst_n),
+        .read_valid          (read_valid),
+        .read_ready          (read_ready),
+        .read_data           (read_data),
+        .read_flush          (read_flush)
     );
 
 endmodule

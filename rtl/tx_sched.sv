@@ -6,6 +6,7 @@ module tx_sched #(
   input  logic                         core_clk_free,
   input  logic                         clk_sched,
   input  logic                         core_rst_n,
+  input  logic                         core_rst_aligned_n,
   input  logic [8:0]                   cfg_mtu,
   input  logic [15:0]                  cfg_local_id,
   input  logic [NUM_CLASSES-1:0][12:0] cfg_quantum,
@@ -577,7 +578,6 @@ module tx_sched #(
       record_write <= 1'b0;
       record_read <= 1'b0;
       record_count <= 2'd0;
-      aborting_q <= 1'b0;
     end else begin
       if (load) begin
         record_write <= ~record_write;
@@ -586,6 +586,17 @@ module tx_sched #(
         record_read <= ~record_read;
       end
       record_count <= record_count + 2'(load) - 2'(pop_end | abort_pop);
+    end
+  end
+
+  // Hold an abort for one more cycle
+  // The abort flag, the last pipeline stage and the output count take the aligned reset, as do the pending flag of
+  // the FIFO and the local ID. They decide the FIFO write and the beat behind it, so a reset that asserts inside an
+  // edge's capture window neither tears that beat nor changes whether it is written.
+  always_ff @(posedge clk_sched or negedge core_rst_aligned_n) begin
+    if (!core_rst_aligned_n) begin
+      aborting_q <= 1'b0;
+    end else begin
       aborting_q <= abort_pop & (record_count != 2'd1);
     end
   end
@@ -610,9 +621,15 @@ module tx_sched #(
   always_ff @(posedge clk_sched or negedge core_rst_n) begin
     if (!core_rst_n) begin
       m_valid <= 1'b0;
-      r_valid <= 1'b0;
     end else begin
       m_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk_sched or negedge core_rst_aligned_n) begin
+    if (!core_rst_aligned_n) begin
+      r_valid <= 1'b0;
+    end else begin
       r_valid <= m_valid & ~halt;
     end
   end
@@ -630,8 +647,8 @@ module tx_sched #(
   end
 
   // Queue beats for the transmit FIFO
-  always_ff @(posedge clk_sched or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk_sched or negedge core_rst_aligned_n) begin
+    if (!core_rst_aligned_n) begin
       out_count <= 2'd0;
     end else if (halt) begin
       out_count <= 2'd0;
@@ -663,8 +680,11 @@ module tx_sched #(
   assign txf_mod = out_mod[0];
 
   // Run the clock while any work or refill is left
+  // The output stage holds the gate open as well, although a record is always counted while it has a beat. The
+  // record count clears at a core reset assertion, and the stage takes the aligned reset, so the gate cannot drop
+  // the edge that shifts the beat just written to the FIFO.
   assign cg_sched_enable = seg_alloc | seg_enqueue | seg_refund | seg_drop | any_queued | next_valid |
                            (drr_state != SELECT) | send_valid | (record_count != 2'd0) |
-                           aborting_q | ~(&full);
+                           aborting_q | ~(&full) | r_valid | (out_count != 2'd0);
 
 endmodule
