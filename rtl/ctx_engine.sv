@@ -23,7 +23,7 @@ module ctx_engine (
   input  logic        scan_valid,
   input  logic [8:0]  scan_index,
   output logic        scan_grant,
-  input  logic [11:0] time_now,
+  input  logic [12:0] time_now,
   input  logic [11:0] cfg_timeout,
 
   // cell prefetch
@@ -113,6 +113,7 @@ module ctx_engine (
   logic        s2_tag;
   logic        s2_forward1;
   logic        s2_forward2;
+  logic        s2_restore_behind;
   logic        s2_length_over;
   logic        s2_start_fail;
   logic [2:0]  s2_start_needed;
@@ -148,7 +149,7 @@ module ctx_engine (
   logic [15:0] cur_count;
   logic [6:0]  cur_head;
   logic [6:0]  cur_tail;
-  logic [11:0] cur_time;
+  logic [12:0] cur_time;
   logic        cur_open;
   logic        cur_discard;
   logic        cur_counted;
@@ -187,7 +188,7 @@ module ctx_engine (
   logic [2:0]  accept_last_bytes;
 
   // scanner outcome
-  logic [11:0] age;
+  logic [12:0] age;
   logic        aged;
   logic        scan_skip;
 
@@ -210,6 +211,8 @@ module ctx_engine (
   logic        out_bad;
   logic        out_timeout;
   logic        new_counted;
+  logic        stamp;
+  logic [12:0] stamp_time;
 
   // open-context count deltas
   logic        open_increment;
@@ -331,6 +334,7 @@ module ctx_engine (
     s2_tag <= s1_tag;
     s2_forward1 <= s2_valid && (s2_index == s1_index);
     s2_forward2 <= wb1_valid && (wb1_index == s1_index);
+    s2_restore_behind <= issue_valid && (issue_kind == KIND_RESTORE) && (issue_index == s1_index);
     s2_length_over <= s1_length > 16'd4096;
     s2_start_fail <= start_fail_next;
     s2_start_needed <= start_needed_next;
@@ -350,10 +354,10 @@ module ctx_engine (
     cur_state = current[63:62];
     cur_source = current[61:46];
     cur_class = current[45:42];
-    cur_count = current[41:26];
+    cur_count = {1'b0, current[40:26]};
     cur_head = current[25:19];
     cur_tail = current[18:12];
-    cur_time = current[11:0];
+    cur_time = {current[41], current[11:0]};
     cur_open = cur_state == STATE_OPEN;
     cur_discard = cur_state == STATE_DISCARD;
     cur_counted = cur_open || cur_discard;
@@ -403,10 +407,12 @@ module ctx_engine (
   end
 
   // check the idle time of a scanned context
+  // The scanner also skips a context whose restore follows it in the loop, since the restore writes back the
+  // record from before the segment whatever the scan would write.
   always_comb begin
     age = time_now - cur_time;
-    aged = (cfg_timeout != 12'd0) && (age > cfg_timeout);
-    scan_skip = seg_busy && (seg_busy_index == s2_index);
+    aged = (cfg_timeout != 12'd0) && (age > {1'b0, cfg_timeout});
+    scan_skip = (seg_busy && (seg_busy_index == s2_index)) || s2_restore_behind;
   end
 
   // build the write-back record and the side effects
@@ -421,35 +427,38 @@ module ctx_engine (
     out_lost_new = 1'b0;
     out_bad = 1'b0;
     out_timeout = 1'b0;
+    stamp = 1'b0;
+    stamp_time = time_now;
     case (s2_kind)
       KIND_HEADER: begin
         if (drop_idle || drop_mismatch) begin
           out_bad = 1'b1;
         end else if (drop_discard) begin
           new_record[63:62] = s2_end ? STATE_IDLE : STATE_DISCARD;
-          new_record[11:0] = time_now;
+          stamp = 1'b1;
         end else begin
           out_lost_old = restart;
           out_release = restart || (header_fail && !s2_start);
           out_lost_new = header_fail;
           new_record[61:46] = s2_source;
           new_record[45:42] = s2_class;
-          new_record[11:0] = time_now;
+          stamp = 1'b1;
           if (header_accept) begin
             new_record[63:62] = s2_end ? STATE_IDLE : STATE_OPEN;
-            new_record[41:26] = new_count;
+            new_record[40:26] = new_count[14:0];
             new_record[25:19] = new_head;
             new_record[18:12] = new_tail;
           end else begin
             new_record[63:62] = s2_end ? STATE_IDLE : STATE_DISCARD;
-            new_record[41:26] = '0;
+            new_record[40:26] = '0;
           end
         end
       end
       KIND_END: begin
         if (seg_accepted && cur_open) begin
           new_record[63:62] = STATE_DISCARD;
-          new_record[41:26] = '0;
+          new_record[40:26] = '0;
+          stamp = 1'b1;
           out_release = 1'b1;
           out_lost_old = 1'b1;
         end
@@ -466,13 +475,21 @@ module ctx_engine (
       default: begin
         if (aged && !scan_skip && cur_counted) begin
           new_record[63:62] = STATE_IDLE;
-          new_record[41:26] = '0;
+          new_record[40:26] = '0;
           out_release = cur_open;
           out_lost_old = cur_open;
           out_timeout = cur_open;
+        end else if (cur_counted && age[12]) begin
+          // Hold the age at 4096 ticks, above any TIMEOUT, so that it never wraps to a fresh value
+          stamp = 1'b1;
+          stamp_time = {!time_now[12], time_now[11:0]};
         end
       end
     endcase
+    if (stamp) begin
+      new_record[41] = stamp_time[12];
+      new_record[11:0] = stamp_time[11:0];
+    end
     if (out_release_cells == 6'd0) begin
       out_release = 1'b0;
     end

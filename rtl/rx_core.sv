@@ -83,7 +83,7 @@ module rx_core #(
   logic        scan_valid;
   logic [8:0]  scan_index;
   logic        scan_grant;
-  logic [11:0] time_now;
+  logic [12:0] time_now;
   logic        scan_busy;
 
   // context engine to buffer manager

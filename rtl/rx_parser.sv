@@ -237,8 +237,11 @@ module rx_parser #(
     end else begin
       state <= state_next;
       if (issue_header) begin
-        header_issued <= 1'b1;
         tag_next <= !tag_next;
+      end
+      // A header beat 1 that carries eop ends the segment in the cycle that issues its header
+      if (issue_header && !end_event) begin
+        header_issued <= 1'b1;
       end else if (abandon || end_event || close_short) begin
         header_issued <= 1'b0;
       end

@@ -10,7 +10,7 @@ module scanner (
   output logic        scan_valid,
   output logic [8:0]  scan_index,
   input  logic        scan_grant,
-  output logic [11:0] time_now,
+  output logic [12:0] time_now,
   output logic        scan_busy
 );
 
@@ -18,6 +18,7 @@ module scanner (
   logic        tick;
   logic        pass_request;
   logic        pass_active;
+  logic        pass_due;
 
   // time base
   assign tick = tick_count >= cfg_tick;
@@ -28,20 +29,23 @@ module scanner (
       time_now <= '0;
     end else if (tick) begin
       tick_count <= '0;
-      time_now <= time_now + 12'd1;
+      time_now <= time_now + 13'd1;
     end else begin
       tick_count <= tick_count + 16'd1;
     end
   end
 
-  // one pass over all contexts per tick while any is open
+  // one pass over all contexts per tick while any is open, and with TIMEOUT at 0 one in every 1,024 ticks, which
+  // holds each open context's age at 4096 before it can wrap
+  assign pass_due = (cfg_timeout != 12'd0) || (time_now[9:0] == 10'd0);
+
   always_ff @(posedge core_clk_free or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pass_request <= 1'b0;
       pass_active <= 1'b0;
       scan_index <= '0;
     end else begin
-      if (tick && (sts_open_contexts != 10'd0) && (cfg_timeout != 12'd0)) begin
+      if (tick && (sts_open_contexts != 10'd0) && pass_due) begin
         pass_request <= 1'b1;
       end else if (!pass_active) begin
         pass_request <= 1'b0;

@@ -342,7 +342,7 @@ module segmenter #(
         skid_write <= ~skid_write;
       end
       // Count a dropped PDU one cycle after its beat, to keep the count off the port paths
-      bad_event_q <= {abandon_now, drop_now & head_eop & ~resync_q};
+      bad_event_q <= {abandon_now, drop_now & head_eop & ~(resync_q & ~head_sop)};
       // Hold over a second event of one cycle
       bad_q <= bad_total != 4'd0;
       bad_left_q <= bad_total - 4'(bad_total != 4'd0);
@@ -389,7 +389,8 @@ module segmenter #(
 
   // Drop a beat held over a core reset without a count
   // The DSP cannot withdraw a beat that it showed before the reset, and it moves once dsp_in_ready rises, so
-  // the first beat taken after the reset is never counted in TX_BAD when it has no sop.
+  // the first beat taken after the reset is never counted in TX_BAD when it has no sop. A first beat with sop is
+  // counted like any other.
   always_ff @(posedge clk_seg or negedge core_rst_n) begin
     if (!core_rst_n) begin
       resync_q <= 1'b1;
