@@ -3024,6 +3024,272 @@ module herat_sar_tb;
         own_check(ADDR_STATUS, STATUS_IDLE);
     endtask
 
+    // ------------------------------------------------------------------
+    // Receive and transmit faults found at the ports, after the timeout and errors scripts
+    // ------------------------------------------------------------------
+
+    function automatic logic [31:0] own_status(input int open_contexts, input int free_cells);
+        return {1'b1, 5'd0, 10'(open_contexts), 4'd0, 4'd8, 1'b0, 7'(free_cells)};
+    endfunction
+
+    task automatic own_rx_header(input int class_index, input bit s, input bit e, input int stream,
+                                 input logic [15:0] source, input int length, input bit end_here);
+        own_rx_beat(1'b1, 1'b0, 0, {8'(class_index), s, e, 6'd0, 16'(stream), source, 16'd0});
+        own_rx_beat(1'b0, end_here, 0, {16'(length), 48'd0});
+    endtask
+
+    // Release the link's beats and wait until the last has moved
+    task automatic own_rx_send();
+        longint start;
+        rx_released = own_rx_end;
+        start = core_cycle;
+        while (rx_next < rx_released || rx_valid) begin
+            @(posedge core_clk);
+            if (core_cycle - start > 20000) begin
+                report_error("the link's beats never moved");
+                return;
+            end
+        end
+    endtask
+
+    task automatic own_wait_until(input longint cycle);
+        while (core_cycle < cycle) @(posedge core_clk);
+    endtask
+
+    task automatic own_clear_receive_counts();
+        for (int c = 0; c < cases_classes; c++) reg_write_value(class_register(c, OFFSET_RX_LOST), 32'd0);
+        reg_write_value(ADDR_RX_TIMEOUTS, 32'd0);
+        reg_write_value(ADDR_RX_BAD, 32'd0);
+    endtask
+
+    task automatic own_check_lost(input int expected [4]);
+        for (int c = 0; c < 4; c++) own_check(class_register(c, OFFSET_RX_LOST), 32'(expected[c]));
+    endtask
+
+    // Receive reset with the link quiet, held for a number of rx_clk cycles
+    task automatic own_rx_reset_pulse(input int wait_cycles, input int cycles);
+        repeat (wait_cycles) @(posedge rx_clk);
+        #(edge_clear(150));
+        rst_rx_n = 1'b0;
+        rx_in_segment = 1'b0;
+        repeat (cycles) @(posedge rx_clk);
+        #(edge_clear(150));
+        rst_rx_n = 1'b1;
+    endtask
+
+    // Four start segments on classes 0 to 3 left open; every one is freed and counted within the plan's bound,
+    // (TIMEOUT + 1)(TICK + 1) + 1,040 + TICK core cycles, and none before TIMEOUT ticks have passed. With
+    // enable_after set, TIMEOUT stays 0 for that many core cycles and is then written, and the contexts, older
+    // than it by then, are freed within 1,040 + TICK cycles of the write.
+    task automatic own_timeout_trial(input int tick, input int timeout, input int enable_after);
+        int first;
+        int stream;
+        int serial;
+        int lost [4] = '{1, 1, 1, 1};
+        longint sent;
+        longint bound;
+        reg_write_value(ADDR_TICK, 32'(tick));
+        reg_write_value(ADDR_TIMEOUT, enable_after > 0 ? 32'd0 : 32'(timeout));
+        own_clear_receive_counts();
+        for (int c = 0; c < 4; c++) begin
+            own_serial++;
+            stream = own_next_stream();
+            own_rx_header(c, 1'b1, 1'b0, stream, 16'(16'h6100 + c), 0, 1'b0);
+            for (int beat = 0; beat < 32; beat++) own_rx_beat(1'b0, beat == 31, 0, own_word(own_serial, beat));
+        end
+        own_rx_send();
+        sent = core_cycle;
+        core_cycles(40);
+        own_check(ADDR_STATUS, own_status(4, 88));
+        if (enable_after > 0) begin
+            own_wait_until(sent + longint'(enable_after));
+            own_check(ADDR_STATUS, own_status(4, 88));
+            reg_write_value(ADDR_TIMEOUT, 32'(timeout));
+            bound = core_cycle + 1040 + tick + 40;
+            $display("%t: TIMEOUT %0d written %0d core cycles after the last beat, TICK %0d", $realtime, timeout,
+                     core_cycle - sent, tick);
+        end else begin
+            own_wait_until(sent + longint'(timeout) * longint'(tick + 1) * 9 / 10);
+            own_check(ADDR_STATUS, own_status(4, 88));
+            bound = sent + longint'(timeout + 1) * longint'(tick + 1) + 1040 + tick + 40;
+        end
+        own_wait_until(bound);
+        $display("%t: TICK %0d, TIMEOUT %0d: contexts read %0d core cycles after the last beat", $realtime, tick,
+                 timeout, core_cycle - sent);
+        own_check(ADDR_STATUS, STATUS_IDLE);
+        own_check(ADDR_RX_TIMEOUTS, 32'd4);
+        own_check_lost(lost);
+    endtask
+
+    // A two-beat segment whose header beat 1 carries eop, on an IDLE stream (case a), or after an open start of
+    // the same stream from another source (case b). The context is freed within the bound.
+    task automatic own_beat1_end_trial(input bit after_start);
+        int stream;
+        int lost [4] = '{0, 0, 0, 0};
+        longint sent;
+        reg_write_value(ADDR_TICK, 32'd0);
+        reg_write_value(ADDR_TIMEOUT, 32'd3);
+        own_clear_receive_counts();
+        stream = own_next_stream();
+        if (after_start) begin
+            own_serial++;
+            own_rx_header(2, 1'b1, 1'b0, stream, 16'h6201, 0, 1'b0);
+            for (int beat = 0; beat < 32; beat++) own_rx_beat(1'b0, beat == 31, 0, own_word(own_serial, beat));
+            own_rx_header(2, 1'b0, 1'b0, stream, 16'h6202, 0, 1'b1);
+            lost[2] = 1;
+        end else begin
+            own_rx_header(0, 1'b1, 1'b0, stream, 16'd7, 0, 1'b1);
+            lost[0] = 1;
+        end
+        own_rx_send();
+        sent = core_cycle;
+        own_wait_until(sent + 4 + 1040 + 40);
+        own_check(ADDR_STATUS, STATUS_IDLE);
+        own_check(ADDR_RX_TIMEOUTS, after_start ? 32'd1 : 32'd0);
+        own_check(ADDR_RX_BAD, after_start ? 32'd1 : 32'd0);
+        own_check_lost(lost);
+    endtask
+
+    // The segment of case a, or a one-segment PDU that ends on header beat 1 and fails its length, then a
+    // receive reset with the link quiet: nothing changes, and no cell is returned twice
+    task automatic own_beat1_reset_trial(input int trial, inout int open_contexts);
+        int stream;
+        int length;
+        bit pdu_end;
+        pdu_end = trial % 2 == 1;
+        length = 40 + (trial * 23) % 100;
+        stream = own_next_stream();
+        own_rx_header(trial % 4, 1'b1, pdu_end, stream, 16'(16'h6300 + trial), pdu_end ? length : 0, 1'b1);
+        own_rx_send();
+        core_cycles(60);
+        if (!pdu_end) open_contexts++;
+        own_check(ADDR_STATUS, own_status(open_contexts, 96));
+        own_rx_reset_pulse(trial % 4, 1 + (trial * 7) % 20);
+        $display("%t: rst_rx_n released after a segment that ended on header beat 1 (E = %0d)", $realtime, pdu_end);
+        core_cycles(100);
+        own_check(ADDR_STATUS, own_status(open_contexts, 96));
+    endtask
+
+    // A start segment cut after some payload beats by a receive reset, while passes with TIMEOUT 2 may reach its
+    // context: the cells are returned once, with no count, and the context is IDLE as before
+    task automatic own_cut_segment_trial(input int beats, input int wait_cycles);
+        int stream;
+        int lost [4] = '{0, 0, 0, 0};
+        own_serial++;
+        stream = own_next_stream();
+        own_rx_header(1, 1'b1, 1'b0, stream, 16'(16'h6400 + beats), 0, 1'b0);
+        for (int beat = 0; beat < beats; beat++) own_rx_beat(1'b0, 1'b0, 0, own_word(own_serial, beat));
+        own_rx_send();
+        own_rx_reset_pulse(wait_cycles + 1, 1);
+        core_cycles(400);
+        own_check(ADDR_STATUS, STATUS_IDLE);
+        own_check(ADDR_RX_TIMEOUTS, 32'd0);
+        own_check_lost(lost);
+    endtask
+
+    // A start segment that fails its last beat after a long wait: DISCARD ages from that beat, and a
+    // continuation in that time is dropped without a count
+    task automatic own_discard_time_trial();
+        int stream;
+        int lost [4] = '{1, 0, 0, 0};
+        longint sent;
+        reg_write_value(ADDR_TICK, 32'd0);
+        reg_write_value(ADDR_TIMEOUT, 32'd1000);
+        own_clear_receive_counts();
+        own_serial++;
+        stream = own_next_stream();
+        own_rx_header(0, 1'b1, 1'b0, stream, 16'h6500, 0, 1'b0);
+        own_rx_send();
+        core_cycles(1500);
+        for (int beat = 0; beat < 31; beat++) own_rx_beat(1'b0, beat == 30, 0, own_word(own_serial, beat));
+        own_rx_send();
+        sent = core_cycle;
+        own_wait_until(sent + 600);
+        own_check(ADDR_STATUS, own_status(1, 96));
+        own_serial++;
+        own_rx_header(0, 1'b0, 1'b0, stream, 16'h6500, 0, 1'b0);
+        for (int beat = 0; beat < 32; beat++) own_rx_beat(1'b0, beat == 31, 0, own_word(own_serial, beat));
+        own_rx_send();
+        core_cycles(40);
+        own_check(ADDR_RX_BAD, 32'd0);
+        own_check(ADDR_STATUS, own_status(1, 96));
+        own_wait_until(core_cycle + 1001 + 1040 + 40);
+        own_check(ADDR_STATUS, STATUS_IDLE);
+        own_check(ADDR_RX_TIMEOUTS, 32'd0);
+        own_check_lost(lost);
+    endtask
+
+    task automatic run_receive_fault_phases();
+        int open_contexts;
+        int lost [4] = '{0, 0, 0, 0};
+        expect_adjust.delete();
+        rx_random_gaps = 1'b0;
+        out_ready_mode = 1;
+        own_rx_end = rx_released;
+        own_settle();
+        reg_write_value(ADDR_MTU, 32'd256);
+        reg_write_value(ADDR_TICK, 32'd0);
+        reg_write_value(ADDR_TIMEOUT, 32'd3);
+        core_cycles(1100);
+        own_check(ADDR_STATUS, STATUS_IDLE);
+
+        own_phase("open contexts with TIMEOUT near its maximum, and after the timeout was off", 1500);
+        own_timeout_trial(0, 4094, 0);
+        own_timeout_trial(0, 4095, 0);
+        own_timeout_trial(1, 4094, 0);
+        own_timeout_trial(9, 4094, 0);
+        own_timeout_trial(0, 2000, 8500);
+
+        own_phase("a segment that ends on header beat 1", 200);
+        own_beat1_end_trial(1'b0);
+        own_beat1_end_trial(1'b1);
+        reg_write_value(ADDR_TIMEOUT, 32'd0);
+        own_clear_receive_counts();
+        open_contexts = 0;
+        for (int trial = 0; trial < 8; trial++) own_beat1_reset_trial(trial, open_contexts);
+        reg_write_value(ADDR_TIMEOUT, 32'd3);
+        core_cycles(1100);
+        own_check(ADDR_STATUS, STATUS_IDLE);
+        own_check(ADDR_RX_TIMEOUTS, 32'd0);
+
+        own_phase("a receive reset that meets a pass on the cut segment's context", 800);
+        reg_write_value(ADDR_TICK, 32'd0);
+        reg_write_value(ADDR_TIMEOUT, 32'd2);
+        own_clear_receive_counts();
+        for (int beats = 6; beats <= 22; beats++)
+            for (int wait_cycles = 0; wait_cycles < 4; wait_cycles++) own_cut_segment_trial(beats, wait_cycles);
+        for (int c = 0; c < cases_classes; c++) own_rx_delivered(c, 256);
+        rx_released = own_rx_end;
+        own_settle();
+        own_check_lost(lost);
+        own_check(ADDR_STATUS, STATUS_IDLE);
+
+        own_phase("a segment that fails its last beat after a long wait", 150);
+        own_discard_time_trial();
+    endtask
+
+    // The first beat after a core reset, with sop, on a class at or above NUM_CLASSES, counts in TX_BAD
+    task automatic run_first_beat_phase();
+        int record;
+        expect_adjust.delete();
+        own_settle();
+        own_phase("the first beat after a core reset is a one-beat PDU of a class that is not there", 100);
+        for (int trial = 0; trial < 2; trial++) begin
+            own_core_reset_assert(1'b0);
+            own_core_reset_release();
+            own_dsp_pdu(cases_classes + trial, 1 + 7 * trial, 0, record);
+            own_dsp_send(record, 1);
+            while (!dsp_idle()) @(posedge core_clk);
+            core_cycles(20);
+            own_check(ADDR_TX_BAD, 32'd1);
+            own_dsp_pdu(15, 8, 0, record);
+            own_dsp_send(record, 1);
+            while (!dsp_idle()) @(posedge core_clk);
+            core_cycles(20);
+            own_check(ADDR_TX_BAD, 32'd2);
+        end
+    endtask
+
     task automatic run_flush_phases();
         int held_beats [6] = '{3, 1, 5, 7, 0, 4};
         int segment_counts [10] = '{1, 2, 3, 4, 5, 6, 6, 6, 6, 9};
@@ -3178,6 +3444,8 @@ module herat_sar_tb;
         run_script();
         if (test_name == "resets") run_flush_phases();
         if (test_name == "registers") run_register_flush_phases();
+        if (test_name == "timeout") run_receive_fault_phases();
+        if (test_name == "errors") run_first_beat_phase();
         $display("%t: test %s done, %0d PDUs at dsp_out, %0d segments at tx_, %0d starts waited for room at dsp_in",
                  $realtime, test_name, out_received, tx_received, dsp_in_stalls);
         report_sync_jitter();
