@@ -380,7 +380,7 @@ class at or above ``NUM_CLASSES`` read 0 and ignore writes.
      - ``TIMEOUT``
      - RW
      - 0
-     - [11:0] idle timeout in ticks, 0 disables the scanner
+     - [11:0] idle timeout in ticks, any value from 1 to 4095; 0 frees no context
    * - 0x0010
      - ``TICK``
      - RW

@@ -241,14 +241,17 @@ with bits [63:32].
      - source ID
    * - [45:42]
      - class
-   * - [41:26]
+   * - [41]
+     - bit 12 of the last-seen time
+   * - [40:26]
      - byte count, the bytes of the PDU received so far
    * - [25:19]
      - head cell
    * - [18:12]
      - tail cell
    * - [11:0]
-     - last-seen time, the time-base value when the record was last written
+     - bits 11 to 0 of the last-seen time, the time-base value when the record was last written (a pass may move
+       it, see *Time base and timeout*)
 
 The open-context count is the number of records in OPEN or DISCARD. It is kept in an ungated counter, changed by each
 write that moves a record into or out of those states.
@@ -310,24 +313,30 @@ port, so a skid buffer of four entries behind the output register holds them whi
 Time base and timeout
 ~~~~~~~~~~~~~~~~~~~~~
 
-The time base is a 12-bit counter, wrapping at 4096, that counts ticks. A cycle counter gives a tick in every cycle
+The time base is a 13-bit counter, wrapping at 8192, that counts ticks. A cycle counter gives a tick in every cycle
 where it is at or above ``TICK`` and then restarts at 0, so ticks come every ``TICK`` + 1 core cycles (1 us at the
-reset value 74). The age of a context is (now - last seen) mod 4096.
+reset value 74). The age of a context is (now - last seen) mod 8192.
 
-At a tick, when no pass is running, the open-context count is not zero and ``TIMEOUT`` is not zero, the scanner
-starts a pass. It walks contexts 0 to 511 in free loop slots. A pass on an idle receive side takes 512 cycles, and
-ticks during a pass start nothing. A pass finds:
+At a tick, when no pass is running and the open-context count is not zero, the scanner starts a pass if ``TIMEOUT``
+is not zero, and with ``TIMEOUT`` at 0 at every tick where the time base's low ten bits are zero (one tick in
+1,024). It walks contexts 0 to 511 in free loop slots. A pass on an idle receive side takes 512 cycles, and ticks
+during a pass start nothing. A pass finds:
 
-* an OPEN context with an age above ``TIMEOUT``: its chain is released, it goes to IDLE, and ``RX_LOST`` of its
-  class and ``RX_TIMEOUTS`` count 1 each,
-* a DISCARD context with an age above ``TIMEOUT``: it goes to IDLE with no count,
-* the context of a segment whose header the parser has taken and whose last beat has not yet come: it is skipped,
-  because that segment's payload is still being written to its cells, and it is checked again by the next pass.
+* an OPEN context with an age above ``TIMEOUT`` (``TIMEOUT`` not 0): its chain is released, it goes to IDLE, and
+  ``RX_LOST`` of its class and ``RX_TIMEOUTS`` count 1 each,
+* a DISCARD context with an age above ``TIMEOUT`` (``TIMEOUT`` not 0): it goes to IDLE with no count,
+* the context of a segment whose header the parser has taken and whose last beat has not yet come, or whose restore
+  after a receive reset is one stage behind the pass in the loop: it is skipped, because that segment's payload is
+  still being written to its cells or its record is about to be written back, and it is checked again by the next
+  pass,
+* any other OPEN or DISCARD context with an age of 4096 or more: its last-seen time is set to now - 4096, so that
+  its age, which is then above any ``TIMEOUT``, cannot wrap to a small value.
 
-A context is freed at the earliest at the tick where its age first exceeds ``TIMEOUT``, and at the latest when the
-pass after the next one reaches it, which is within 1,040 + ``TICK`` core cycles of that tick while the receive
-side is idle. Because the age wraps at 4096, ``TIMEOUT`` should be at most 4094, and a context left over 4096 ticks
-with the scanner disabled can look fresh when it is enabled.
+Every ``TIMEOUT`` from 1 to 4095 frees an idle context. A context is freed at the earliest at the tick where its age
+first exceeds ``TIMEOUT``, and at the latest when the pass after the next one reaches it, which is within 1,040 +
+``TICK`` core cycles of that tick while the receive side is idle. A context whose age is already above ``TIMEOUT``
+when ``TIMEOUT`` is written is freed within 1,040 + ``TICK`` core cycles of the write, however long it was left open
+with ``TIMEOUT`` at 0.
 
 Transmit
 --------

@@ -3170,18 +3170,20 @@ module herat_sar_tb;
         own_check(ADDR_STATUS, own_status(open_contexts, 96));
     endtask
 
-    // A start segment cut after some payload beats by a receive reset, while passes with TIMEOUT 2 may reach its
-    // context: the cells are returned once, with no count, and the context is IDLE as before
+    // A start segment on stream 10 cut after some payload beats by a receive reset. With no other context open
+    // and no pass running, the header starts a pass with TIMEOUT 2, which reaches context 10 about 14 cycles
+    // later, so the sweep puts the reset's restore next to a scan of the context. The cells are returned once,
+    // with no count, and the context is IDLE as before. The wait after the reset lets the pass end.
     task automatic own_cut_segment_trial(input int beats, input int wait_cycles);
         int stream;
         int lost [4] = '{0, 0, 0, 0};
         own_serial++;
-        stream = own_next_stream();
+        stream = 10;
         own_rx_header(1, 1'b1, 1'b0, stream, 16'(16'h6400 + beats), 0, 1'b0);
         for (int beat = 0; beat < beats; beat++) own_rx_beat(1'b0, 1'b0, 0, own_word(own_serial, beat));
         own_rx_send();
-        own_rx_reset_pulse(wait_cycles + 1, 1);
-        core_cycles(400);
+        own_rx_reset_pulse(wait_cycles, 1);
+        core_cycles(600);
         own_check(ADDR_STATUS, STATUS_IDLE);
         own_check(ADDR_RX_TIMEOUTS, 32'd0);
         own_check_lost(lost);
@@ -3252,7 +3254,7 @@ module herat_sar_tb;
         own_check(ADDR_STATUS, STATUS_IDLE);
         own_check(ADDR_RX_TIMEOUTS, 32'd0);
 
-        own_phase("a receive reset that meets a pass on the cut segment's context", 800);
+        own_phase("a receive reset that meets a pass on the cut segment's context", 1500);
         reg_write_value(ADDR_TICK, 32'd0);
         reg_write_value(ADDR_TIMEOUT, 32'd2);
         own_clear_receive_counts();
