@@ -198,8 +198,9 @@ Resets
 Each reset is active low and asynchronous on assertion, and each is released inside the block through a two-stage
 synchronizer on its own clock, so the resets can be released in any order and at any time. Keep each clock running
 while its reset is asserted and for at least four cycles after power-on reset, because the flushes between domains
-wait for the far side's clock. At power-on, assert all four resets, start the four clocks, keep the four resets
-asserted together for at least 80 ns of running clocks, release the resets and wait for ``STATUS.ready``. After
+wait for the far side's clock. At other times ``rx_clk``, ``tx_clk`` and ``reg_clk`` may stop and restart, and their
+port pauses without loss. At power-on, assert all four resets, start the four clocks, keep the four resets asserted
+together for at least 80 ns of running clocks, release the resets and wait for ``STATUS.ready``. After
 ``rst_core_n`` rises the block sweeps its context memory, and ``STATUS.ready`` rises at the 515th ``core_clk`` edge
 after the rise (516th if the reset synchronizer resolves late), before which it accepts no traffic. What each reset
 alone does at the ports is given in the Resets at the ports section of *Herat-SAR ports and registers*.

@@ -283,8 +283,9 @@ register, so the DSP has the whole 6.7 ns budget on both sides. The registers ar
 suffix ``_port`` (``dsp_in_data_port``, ``dsp_out_ready_port`` and so on), and no other register in the design has
 that suffix.
 
-``dsp_out`` sends whole PDUs, each in ceil(length/8) consecutive cycles while ``dsp_out_ready`` is held at 1. PDUs of
-one class leave in the order their end segments completed at ``rx_``. Classes share the port in round robin, one PDU
+``dsp_out`` sends whole PDUs, each in ceil(length/8) consecutive cycles while ``dsp_out_ready`` is held at 1. After a
+stall the PDU goes on, without a gap, from the first cycle that ``dsp_out_ready`` allows. PDUs of one class leave in
+the order their end segments completed at ``rx_``. Classes share the port in round robin, one PDU
 at a time, so the interleaving of classes depends on timing and a testbench compares each class's own sequence.
 
 ``dsp_out_ready`` has a ready latency of two cycles, because the block registers it before it can act on it. Number
@@ -326,7 +327,9 @@ The DSP sends PDUs on ``dsp_in`` under ordinary valid/ready, and these rules.
   is 0 from the cycle after next. Bit c is 0 in the cycle in which a start of class c is first counted, whatever
   room is left, because the block sees the start's charge to the slots and the bucket one cycle later. A start that
   waits in the block is counted, and every beat held behind it counts as a start of its own class until it leaves
-  the skid buffer.
+  the skid buffer. A shaped class's bit is also 0 for one cycle after a refill or refund takes its bucket above
+  ``BURST[c]``, and after a write of ``BURST[c]`` below the bucket, because the bucket is cut back to ``BURST[c]`` in
+  the next cycle. When a start of the class is charged in that cycle, the cut waits one more cycle.
 * A start sent while its class bit was 1 is taken, even when the start taken at the edge before it used the room
   that the bit showed. It then holds a third slot of its class, or takes the class's bucket below zero by up to
   one MTU, and bit c stays 0 until the class holds fewer than two slots and its bucket is back at MTU bytes or
@@ -339,7 +342,8 @@ The DSP sends PDUs on ``dsp_in`` under ordinary valid/ready, and these rules.
 * A beat that breaks these rules is dropped and counted in ``TX_BAD`` as listed in the plan's Segmenter section. A
   start whose class bit was 0 in every cycle that showed it is dropped in this way, also when it was sent while
   another start waited, in which case it is dropped when it leaves the skid buffer. Each segment appears at ``tx_``
-  with ``LOCAL_ID`` as its source ID.
+  with ``LOCAL_ID`` as its source ID, as in force when the scheduler builds the segment's header beat 0 ahead of the
+  transmit FIFO.
 
 The block holds up to two beats while it waits. It sees each beat one cycle after the edge that moved it, and decides
 to wait in that cycle, so the beat that the DSP sends in the same cycle, under a ``dsp_in_ready`` of 1, still moves.
@@ -485,8 +489,10 @@ Collisions
        free-cell count afterwards is exact. A header's check counts the cells in the prefetch, so a release reaches
        headers only as the prefetch refills from the free list, one cell a cycle.
    * - A release at ``dsp_out`` and a header that needs the freed cells
-     - The order is free when the PDU's last beat at ``dsp_out`` and the header's last beat at ``rx_`` fall within
-       16 core cycles of each other. Outside that window the earlier event counts first.
+     - The cells are released once the PDU's last beat is read from the buffer, when at most four of its beats
+       remain to be shown at ``dsp_out``. The order is free for a header whose last beat at ``rx_`` comes from seven
+       core cycles before that read until 16 core cycles after the last beat is shown. A header whose last beat
+       comes earlier finds the cells taken, and one whose last beat comes later finds them free.
    * - Several releases in one cycle (parser, scanner, ``dsp_out``)
      - Each is done once, one splice per cycle, in a free order. ``STATUS`` shows the final count once all are done.
    * - Enqueue and dequeue on one receive class queue
@@ -495,8 +501,10 @@ Collisions
      - A slot allocation and a slot free in one cycle both happen, and a freed slot can be allocated from the next
        cycle. An enqueue and a dequeue on one class queue both happen, and a slot enqueued into an empty queue is
        seen by the scheduler from the next cycle. ``STATUS`` free slots is exact after both.
-   * - Bucket refill and admission in one cycle
-     - Both apply. The admission is judged on the bucket before the refill.
+   * - Bucket refill, refund and admission of one class in one cycle
+     - All apply. The admission is judged on the bucket before the refill. Its charge and the refund are applied in
+       that cycle, and the refill in the next cycle that has no charge or refund of the class. A bucket that this
+       takes above ``BURST[c]`` is cut back as given in DSP ports.
    * - Register write and counter increment in one cycle
      - The clear and the increment both apply, and the counter reads 1.
    * - Register read and counter increment in one cycle
@@ -518,17 +526,19 @@ Resets at the ports
 
 Every reset is asserted asynchronously and released through a two-stage synchronizer in its domain. Keep each
 domain's clock running while its reset is asserted, because the flush of the far side starts at that clock's first
-edge after assertion. A reset of any length gives one flush, which ends only after release. Until then the FIFO or
-handshake shows neither data nor space on the reset side, and the far side stops as soon as it sees the flush. A
-flush ends only after each side has seen the other side's cleared pointer or toggle through its synchronizers, so
-no entry or access from before the reset is seen after it. The figures below are derived in the plan's Reset
-windows section. Each allows every synchronizer two cycles more than its two stages and phase, and edges are
-counted on the named clock from the change of the reset port.
+edge after assertion. Outside reset, ``rx_clk``, ``tx_clk`` and ``reg_clk`` may stop and restart at any time, and
+their port pauses without loss. A reset of any length gives one flush, which ends only after release. Until then
+the FIFO or handshake shows neither data nor space on the reset side, and the far side stops as soon as it sees the
+flush. A flush ends only after each side has seen the other side's cleared pointer or toggle through its
+synchronizers, so no entry or access from before the reset is seen after it. The figures below are derived in the
+plan's Reset windows section. Each allows every synchronizer two cycles more than its two stages and phase, and
+edges are counted on the named clock from the change of the reset port.
 
 At power-up, assert all four resets, start the four clocks and keep all four resets asserted together for at
 least 80 ns of running clocks before you release any of them. The flush handshakes start from random states and
 are cleared only while both sides of each crossing are in reset, and 80 ns is five cycles of ``rx_clk`` and
-``tx_clk``. The resets can then be released in any order, and the block is ready once ``STATUS.ready`` is 1.
+``tx_clk``. The resets can then be released in any order, and the block is ready once ``STATUS.ready`` is 1. The
+plan's Reset windows section bounds the first transfer after resets that overlap.
 
 .. list-table::
    :header-rows: 1
@@ -555,7 +565,7 @@ are cleared only while both sides of each crossing are in reset, and 80 ns is fi
        Configuration and counters return to their reset values. See Register access during resets for ``reg_``.
    * - ``rst_rx_n``
      - ``rx_ready`` is 0 from assertion. With the core ready, the first beat after the reset is taken no later
-       than the 21st ``rx_clk`` edge after ``rst_rx_n`` falls and the 14th after it rises, whichever comes later.
+       than the 21st ``rx_clk`` edge after ``rst_rx_n`` falls and the 15th after it rises, whichever comes later.
        The core goes on reading beats that have crossed for up to 6 ``core_clk`` edges after assertion, and
        beats left in the receive FIFO are then dropped. A segment whose last beat moved at ``rx_`` less than
        100 ns before assertion may therefore complete, and deliver its PDU, or be abandoned, and either outcome
@@ -595,15 +605,13 @@ asserted, unless you want the access made again.
    * - Access made while the core is in reset or initialising
      - It waits and completes once ``STATUS.ready`` is 1, against the registers' reset values.
    * - Access in flight, ``reg_ack`` not yet 1, when ``rst_core_n`` asserts
-     - If the core has not yet carried it out, it waits and is carried out once the core is ready, so a write
-       survives the reset and a read returns the value after the reset. If the core carried it out before the
-       reset, ``reg_ack`` comes as usual, possibly while the core is still in reset, and the reset then returns
-       the register to its reset value. ``reg_ack`` rises 2 to 5 ``reg_clk`` cycles after the core carries out an
-       access, so the second outcome is possible only when ``rst_core_n`` asserts less than five ``reg_clk``
-       cycles before ``reg_ack`` rises, and there either outcome is allowed. Write again after a core reset to be
-       sure of a value. An access is carried out exactly once in both cases. A read carried out at the very edge
-       at which ``rst_core_n`` asserts can return corrupt ``reg_rdata``, because the reset meets the load of the
-       read-data register.
+     - If the core has not yet carried it out, or carried it out less than one core cycle before the assertion, it
+       waits and is carried out once the core is ready, so a write takes effect after the reset and a read returns
+       the value after it. If the core carried it out earlier, ``reg_ack`` comes as usual, possibly while the core
+       is still in reset, and the reset then returns the register to its reset value. ``reg_ack`` rises two core
+       cycles and 2 to 5 ``reg_clk`` cycles after the core carries out an access, so the second outcome is possible
+       only when ``rst_core_n`` asserts less than one core cycle and five ``reg_clk`` cycles before ``reg_ack``
+       rises, and there either outcome is allowed. Write again after a core reset to be sure of a value.
    * - Access with ``reg_ack`` already 1 when ``rst_core_n`` asserts
      - It is complete, and the handshake finishes normally. The reset then returns its register to the reset value.
    * - Access in flight, ``reg_ack`` not yet 1, when ``rst_reg_n`` asserts

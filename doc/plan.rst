@@ -215,7 +215,8 @@ number of payload bytes up to and including the eop beat, counting its ``mod``.
      - Nothing more happens. The context was already updated at the header.
    * - E = 0, length differs or ``rx_err`` = 1
      - A second context operation releases the chain, counts 1 in ``RX_LOST`` and sets the context to DISCARD with
-       the last-seen time set to now.
+       the last-seen time set to now. If the scanner has freed the context after the last beat, the second
+       operation finds it IDLE and does nothing, so the order of the two is free.
    * - E = 1, length differs or ``rx_err`` = 1
      - The chain is released and 1 is counted in ``RX_LOST``. The context is already IDLE.
    * - E = 1, length matches, ``rx_err`` = 0
@@ -395,10 +396,10 @@ The segmenter drops beats that it cannot stage, and ``TX_BAD`` counts each dropp
        the new PDU starts. Segments of the old PDU already queued are still sent.
    * - a beat that takes a PDU past 4096 bytes
      - The partly filled segment is dropped and its slot freed, ``TX_BAD`` counts 1, and the rest of the PDU up to
-       ``dsp_in_eop`` is dropped.
+       ``dsp_in_eop`` is dropped. On an MTU boundary the beat starts no segment, so it takes no slot and no tokens.
    * - a segment start whose ``dsp_in_class_ready`` bit was 0 in every cycle that showed it
      - The PDU is dropped from that beat up to ``dsp_in_eop``, and ``TX_BAD`` counts 1.
-   * - the first beat taken after a core reset, without ``dsp_in_sop``
+   * - the first beat taken after a core reset, without ``dsp_in_sop``, of any class
      - The beat is dropped without a count, because it is taken to be a beat that the DSP held over the reset.
        Later beats of the same PDU are dropped as a beat without ``dsp_in_sop`` above, and ``TX_BAD`` counts 1
        at their eop.
@@ -418,15 +419,18 @@ to three slot descriptors in staging order.
 Token buckets
 ~~~~~~~~~~~~~
 
-Each class has a signed 17-bit bucket. Every 256 core cycles ``RATE[c]`` bytes are added to it, up to ``BURST[c]``.
+Each class has a signed 17-bit bucket. Every 256 core cycles ``RATE[c]`` bytes are added to it, and a bucket above
+``BURST[c]`` is cut back to it in the next cycle (one cycle later if a start of the class is charged in that cycle).
 A class with ``RATE[c]`` = 0 is unshaped, and its bucket is held at ``BURST[c]``. After a reset of the core every
 bucket is full. Tokens are reserved at admission, so a staged segment never waits for them: MTU bytes are taken when
-a segment starts, and MTU minus the real payload is given back at an end segment's eop (never above ``BURST[c]``).
-Both use the MTU in force at the segment's first byte, and a one-beat end segment is charged and refunded in the
-same cycle. The partly filled segment of an abandoned PDU keeps its charge. A start that came right after another
-start of its class is charged even when its bucket holds less than MTU bytes (see Segmenter), so a bucket can fall
-to about one MTU below zero. The class then shows no room until refills bring the bucket back to MTU bytes. A shaped
-class whose ``BURST`` is below the MTU never starts a segment.
+a segment starts, and MTU minus the real payload is given back at an end segment's eop, with the same cut above
+``BURST[c]``. A start that waits for a slot is charged when it is taken after the wait. The refund is given if the
+class is shaped at the eop, whatever it was at the first byte. Both use the MTU in force at the segment's first
+byte, and a one-beat end segment is charged and refunded in the same cycle. The partly filled segment of an
+abandoned PDU keeps its charge. A start that came right after another start of its class is charged even when its
+bucket holds less than MTU bytes (see Segmenter), so a bucket can fall to about one MTU below zero. The class then
+shows no room until refills bring the bucket back to MTU bytes. A shaped class whose ``BURST`` is below the MTU
+never starts a segment.
 
 The scheduler's clock gate stays on until every bucket equals its ``BURST``, so buckets refill while the transmit
 side is otherwise idle, and a write of ``BURST`` below a bucket's content cuts the bucket back in the next cycle.
@@ -568,7 +572,7 @@ functional clock passes a ``clock_mux`` at its domain root, which selects ``scan
      - structure
      - scheme
    * - ``rx_clk`` to core
-     - receive FIFO, 8 entries of 72 bits
+     - receive FIFO, 8 entries of 70 bits
      - Gray pointers through two-stage synchronizers, data qualified by them
    * - core to ``tx_clk``
      - transmit FIFO, 16 entries of 69 bits
@@ -745,8 +749,10 @@ Reset windows
 The windows follow from the crossings. A register that reacts to a change in another domain changes two to three
 of its own cycles after that change (the two synchronizer stages and the phase), and five at most with the
 allowance. A combinational ready or valid follows one cycle sooner. The release of a reset takes effect after the
-second edge of its domain, and a pending flag is cleared at the third, so a request can fall at the fourth edge
-after the rise at the earliest. The tables give each step with the allowance and, in parentheses, without it.
+second edge of its domain. A pending flag is cleared at the third edge, so a request can fall at the fourth edge
+after the rise at the earliest. The write side of each FIFO (``rx_clk`` for the receive FIFO, the core for the
+transmit FIFO) takes its pending flag from the aligned reset, which clears it at the fourth edge, so its request
+can fall at the fifth. The tables give each step with the allowance and, in parentheses, without it.
 
 .. list-table:: Flush of a FIFO side on a 16 ns clock (period a) against the core (period c)
    :header-rows: 1
@@ -766,7 +772,9 @@ after the rise at the earliest. The tables give each step with the allowance and
      - 5a (3a)
    * - total from assertion, 12a + 10c (8a + 6c)
      - 325 ns (208 ns)
-   * - total from release after a long reset, 4a + 5c + 5a (4a + 3c + 3a)
+   * - total from release after a long reset, receive side, 5a + 5c + 5a (5a + 3c + 3a)
+     - 227 ns (168 ns)
+   * - total from release after a long reset, transmit side, 4a + 5c + 5a (4a + 3c + 3a)
      - 211 ns (152 ns)
 
 .. list-table:: Register flush, ``reg_clk`` (period p) against the core, with the request toggle at 1
@@ -805,8 +813,8 @@ of its reset port, this gives the figures below, which *Herat-SAR ports and regi
      - with the allowance
      - without
    * - first beat taken at ``rx_`` after ``rst_rx_n``, with the core ready (edge after the fall, edge after the rise)
-     - 21st, 14th
-     - 13th, 10th
+     - 21st, 15th
+     - 13th, 11th
    * - first beat read by the transmit side after ``rst_tx_n``
      - 21st, 14th
      - 13th, 10th
@@ -828,13 +836,31 @@ of its reset port, this gives the figures below, which *Herat-SAR ports and regi
    * - ``rx_clk`` cycles from ``STATUS.ready`` to the first beat taken at ``rx_``
      - 2 to 5
      - 2 to 3
-   * - ``reg_clk`` cycles from the core carrying out an access to ``reg_ack``
-     - 2 to 5
-     - 2 to 3
+   * - cycles from the core carrying out an access to ``reg_ack``
+     - two core cycles and 2 to 5 ``reg_clk`` cycles
+     - two core cycles and 2 to 3 ``reg_clk`` cycles
 
-These windows are for a reset of one side alone. After overlapping resets each acknowledge is held at 0 until its
-side has seen the far release, so the flushes end later. The power-up simulation gives the ends below, as the
-longest time over its draws from the last release to the end of each flush. They are measured, not derived.
+These windows are for a reset of one side alone. When the resets of both sides of a crossing overlap for at least
+80 ns of running clocks (at power-up, at scan exit, or for two resets of one crossing), each acknowledge is cleared
+within five cycles of its own clock after the overlap begins (three without the allowance). Each flush may then
+have to run every step after that clear. The steps below are counted from the start of the overlap, and the later
+release comes at least 80 ns after that start.
+
+* In a FIFO the cleared acknowledge raises the far request, the request raises the acknowledge again, the request
+  falls, the acknowledge falls, and the far side moves its first beat. The steps alternate between the sides, so
+  they take 5a + 5c + 5a + 5c + 5a + 5c = 15a + 15c (9a + 9c), whichever side starts. Both sides move data at most
+  15a + 15c - 80 ns = 360 ns (9a + 9c - 80 ns = 184 ns) after the later release.
+* In the register handshake the core's acknowledge is cleared after 5c and the port raises its request 5p later.
+  Steps 2 to 7 of the register flush table follow, 15c + 15p, so the steps take 20c + 20p (12c + 12p) in all. The
+  port takes its first access at most 20c + 20p - 80 ns = 987 ns (12c + 12p - 80 ns = 560 ns) after the later
+  release.
+
+A longer overlap only moves these steps earlier, and the steps that wait for a release (an acknowledge that rises
+again, a pending flag that clears) end within the sums. The first beat at ``rx_`` also waits until 2 to 5
+``rx_clk`` cycles after ``STATUS.ready``. No bound is derived for resets of one crossing that overlap for less than
+80 ns of running clocks, where one acknowledge can be cleared without the other and one flush can wait for the rest
+of another. The power-up simulation gives the ends below, as the longest time over its draws from the last release
+to the end of each flush, and they lie within the bounds.
 
 .. list-table:: End of the power-up flushes after the last release, RTL simulation
    :header-rows: 1
@@ -876,9 +902,9 @@ Effects of each reset
    * - ``rst_core_n``
      - All core logic is reset, with configuration and counters back at their reset values. Both FIFOs are
        flushed on their far sides. The register port keeps its side of the handshake, and the core side's
-       request synchronizer and acknowledge toggle have no reset, so an access that the core has not carried out
-       waits and is carried out once ``STATUS.ready`` is 1, and an access carried out before the reset is not
-       repeated. The transmit port goes on sending beats that have crossed until it sees the flush. If the last
+       request synchronizer and acknowledge toggle have no reset, so an access in flight completes as given in
+       *Herat-SAR ports and registers*, Register access during resets. The transmit port goes on sending beats
+       that have crossed until it sees the flush. If the last
        beat loaded into its output register lacks ``tx_eop``, the segment is open. A beat already shown stays
        until the link takes it, and the port then shows one closing beat carrying ``tx_eop`` and ``tx_err``. A
        shown header beat 0 is thus followed by the closing beat alone, a shown eop beat needs none, and a header
@@ -895,14 +921,15 @@ Effects of each reset
        closed at the reset.
    * - ``rst_tx_n``
      - The transmit port and both sides of the transmit FIFO are reset. Once the core sees the flush, the
-       scheduler stops. Every segment that it has started to read from its slot, at most two, whose last beat has
-       not yet entered the FIFO is abandoned. Its beats still in the scheduler are dropped, its slot is freed if
-       still held, and ``TX_ABORTED`` of its class counts 1. The token charge and the deficit spent on it are
-       kept. A segment that the round robin has picked but not started, and the queued slots, are
-       sent afterwards. Each segment is counted once, in ``TX_SEGMENTS`` (and ``TX_PDUS``) when its last beat
-       enters the FIFO, or in ``TX_ABORTED``. Beats in the FIFO and the port are dropped, so up to six counted
-       segments never leave whole: the one cut at ``tx_``, when its last beat had entered the FIFO, and five whole
-       ones of three beats.
+       scheduler's sender stops. Every segment that it has started to read from its slot, at most two, whose last
+       beat has not yet entered the FIFO is abandoned. Its beats still in the scheduler are dropped, its slot is
+       freed if still held, and ``TX_ABORTED`` of its class counts 1. The token charge and the deficit spent on it
+       are kept. A segment that the round robin has picked but not started, and the queued slots, are sent
+       afterwards. While the flush lasts, the round robin can still pick a segment if it holds none, and that
+       segment is sent first afterwards. Each segment is counted once, in ``TX_SEGMENTS`` (and ``TX_PDUS``) when
+       its last beat enters the FIFO, or in ``TX_ABORTED``. Beats in the FIFO and the port are dropped, so up to six
+       counted segments never leave whole: the one cut at ``tx_``, when its last beat had entered the FIFO, and five
+       whole ones of three beats.
    * - ``rst_reg_n``
      - The register port and both sides of the handshake are reset. Configuration and counters keep their values.
        A write in flight takes effect whole or not at all.
@@ -911,8 +938,8 @@ No port accepts a transfer while the logic behind it is in reset or initialising
 
 The reset assertion change closes the fourth review's case 7. Its trace of every path from a reset assertion to a
 write enable, a pointer or toggle step or a read-data register is kept beside the patch in ``eco/`` and included
-below. The main line's RTL, and so releases 1.1 and 1.3, are built without the change; releases 1.2 and 1.4 lay it
-out as a functional change on the layouts of releases 1.1 and 1.3.
+below. The main line's RTL carries the change. Releases 1.1 and 1.3 are built without it, and releases 1.2 and 1.4
+lay it out as a functional change on their layouts.
 
 .. include:: ../eco/reset_section.rst
 
