@@ -149,18 +149,28 @@ include flow/backend.mk
 # Proofs of the mutants that the sign-off proof leaves undecided
 include flow/proofs.mk
 
-# The reset assertion change as a functional change on the released layout
-include flow/functional_eco.mk
+# The bench's test of each receive and transmit fault fails on the RTL
+# without that fault's mend (outside CI, about three minutes)
+.PHONY: fault-mends fault-mends-selftest
+fault-mends:
+	python3 scripts/fault_mends.py --build $(BUILD)/fault_mends
 
-# The reset assertion change: the torn-word test fails on the released RTL
-# and on the first version of the patch, and passes on the patched copy
+fault-mends-selftest:
+	python3 scripts/fault_mends.py --selftest --build $(BUILD)/fault_mends_selftest
+
+# The reset assertion change: the torn-word test fails on the RTL from
+# before the change and on the change's first version, and passes on rtl/
 .PHONY: eco-reset-test
 eco-reset-test:
-	eco/apply.sh $(BUILD)/eco_reset/patched
-	eco/apply.sh $(BUILD)/eco_reset/patched_v1 eco/reset_assert_v1.patch
-	@echo "eco-reset-test: the released RTL must fail"
-	! BUILD=$(BUILD)/eco_reset eco/run_test.sh rtl 2>&1 | tee $(BUILD)/eco_reset/released.log
-	@echo "eco-reset-test: the first version of the patch must fail"
-	! BUILD=$(BUILD)/eco_reset eco/run_test.sh $(BUILD)/eco_reset/patched_v1/rtl 2>&1 | tee $(BUILD)/eco_reset/patched_v1.log
-	@echo "eco-reset-test: the patched RTL must pass"
-	BUILD=$(BUILD)/eco_reset eco/run_test.sh $(BUILD)/eco_reset/patched/rtl 2>&1 | tee $(BUILD)/eco_reset/patched.log
+	rm -rf $(BUILD)/eco_reset/before $(BUILD)/eco_reset/first
+	mkdir -p $(BUILD)/eco_reset/before $(BUILD)/eco_reset/first
+	cp -r rtl $(BUILD)/eco_reset/before/rtl
+	patch -p1 -R --fuzz=0 --quiet -d $(BUILD)/eco_reset/before < eco/reset_assert.patch
+	cp -r $(BUILD)/eco_reset/before/rtl $(BUILD)/eco_reset/first/rtl
+	patch -p1 --fuzz=0 --quiet -d $(BUILD)/eco_reset/first < eco/reset_assert_v1.patch
+	@echo "eco-reset-test: the RTL from before the change must fail"
+	! BUILD=$(BUILD)/eco_reset eco/run_test.sh $(BUILD)/eco_reset/before/rtl 2>&1 | tee $(BUILD)/eco_reset/before.log
+	@echo "eco-reset-test: the first version of the change must fail"
+	! BUILD=$(BUILD)/eco_reset eco/run_test.sh $(BUILD)/eco_reset/first/rtl 2>&1 | tee $(BUILD)/eco_reset/first.log
+	@echo "eco-reset-test: the main line's RTL must pass"
+	BUILD=$(BUILD)/eco_reset eco/run_test.sh rtl 2>&1 | tee $(BUILD)/eco_reset/main.log

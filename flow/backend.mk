@@ -105,15 +105,8 @@ views-check-bad:
 # run and the project's own checks on the final database, side by side. The
 # target fails when either fails. SIGNOFF_ARGS=--record writes the run's
 # figures to runs/signoff.csv, which the record check compares later runs to.
-#
-# The reset assertion change has a sign-off configuration of its own, on the
-# functional change's database. Its sign-off run and the project's checks on
-# it follow the released ones, side by side in the same way, and its views'
-# read-back follows its run. The released and the change's runs are not run
-# together: one run with the project's checks beside it took 28 of the
-# machine's 47 GB.
 .PHONY: signoff
-signoff: finish views functional-eco-views $(BUILD)/functional_eco/design.json
+signoff: finish views
 	@mkdir -p build/signoff
 	@( $(MAKE) -k --no-print-directory -f flow/checks.mk checks > build/signoff/checks.log 2>&1; echo $$? > build/signoff/checks.rc ) & \
 	checks=$$!; \
@@ -123,15 +116,16 @@ signoff: finish views functional-eco-views $(BUILD)/functional_eco/design.json
 	wait $$checks; \
 	cat build/signoff/checks.log; \
 	test "$$(cat build/signoff/checks.rc)" = 0 || status=1; \
-	( $(MAKE) --no-print-directory functional-eco-checks > build/signoff/checks_eco.log 2>&1; echo $$? > build/signoff/checks_eco.rc ) & \
-	checks=$$!; \
-	signoff run $(FECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/run_eco.log || status=1; \
-	python3 scripts/check_views.py --build $(FECO_RUN)/build/$(DESIGN) --signoff build/signoff/$(DESIGN)_eco 2>&1 \
-	    | tee build/signoff/views_check_eco.log || status=1; \
-	wait $$checks; \
-	cat build/signoff/checks_eco.log; \
-	test "$$(cat build/signoff/checks_eco.rc)" = 0 || status=1; \
 	exit $$status
+
+# Each scheduled offset timed with and without it on the final layout:
+# setup at ss, hold at ff, one corner a session
+.PHONY: skew-offsets
+skew-offsets: $(BUILD)/final/skew_offsets_ss_100C_1v60.txt $(BUILD)/final/skew_offsets_ff_n40C_1v95.txt
+
+$(BUILD)/final/skew_offsets_%.txt: $(BUILD)/final/$(DESIGN)_%.lib flow/skew_offsets.tcl flow/balance.tcl signoff/skew_schedule.csv
+	OFFSET_CORNER=$* $(OPENROAD) flow/skew_offsets.tcl 2>&1 | tee $(BUILD)/views/skew_offsets_$*.log
+	@test -f $@ || { echo "skew-offsets: no report for $*"; exit 1; }
 
 # The core_clk path of each root gate's latest and earliest register at ss,
 # stage by stage, with each net's length and layers

@@ -46,6 +46,15 @@ dict for {pin offset} $scheduled {
     dict set shift $pin [expr {$mean - [dict get $arrivals $pin]}]
 }
 
+# The clock pin that launches a path: a macro's read data leaves on its
+# port's clock pin
+proc launching_clock_pin {start} {
+    if {[regexp {^(.*)/dout([01])\[\d+\]$} $start -> inst port]} {
+        return $inst/clk$port
+    }
+    return $start
+}
+
 # The clock pin of a macro that checks an endpoint, from its port number
 proc checking_clock_pin {endpoint} {
     if {![regexp {^(.*)/(csb|web|wmask|addr|din)([01])(\[\d+\])?$} $endpoint -> inst kind port]} {
@@ -59,7 +68,7 @@ proc checking_clock_pin {endpoint} {
 proc moved_slack {path check} {
     global shift
     set slack [get_property $path slack]
-    set start [get_full_name [get_property $path startpoint]]
+    set start [launching_clock_pin [get_full_name [get_property $path startpoint]]]
     set capture [checking_clock_pin [get_full_name [get_property $path endpoint]]]
     set sign [expr {$check eq "setup" ? 1.0 : -1.0}]
     set moved 0
@@ -74,23 +83,27 @@ proc moved_slack {path check} {
     return [list $slack $moved]
 }
 
-# Worst slack on the paths that one row's pins launch or capture
-proc row_paths {pins check} {
+# Slack with and without the move of the paths that one row's pins launch or
+# capture. Paths die with the next search, so each search is read at once.
+proc row_slacks {pins check} {
     set delay [expr {$check eq "setup" ? "max" : "min"}]
-    set paths {}
+    set slacks {}
     foreach pin $pins {
-        lappend paths {*}[find_timing_paths -from [get_pins $pin] -path_delay $delay -group_path_count 50 \
-            -endpoint_path_count 1]
         set inst [file dirname $pin]
         set port [string index $pin end]
         set inputs [get_pins -quiet [list $inst/csb$port $inst/web$port $inst/wmask$port* $inst/addr$port* \
             $inst/din$port*]]
-        if {[llength $inputs]} {
-            lappend paths {*}[find_timing_paths -to $inputs -path_delay $delay -group_path_count 50 \
-                -endpoint_path_count 1]
+        set outputs [get_pins -quiet $inst/dout$port*]
+        foreach {side ends} [list from $outputs to $inputs] {
+            if {![llength $ends]} {
+                continue
+            }
+            foreach path [find_timing_paths -$side $ends -path_delay $delay -group_path_count 50 -endpoint_path_count 1] {
+                lappend slacks [list [get_property $path slack] [lindex [moved_slack $path $check] 0]]
+            }
         }
     }
-    return $paths
+    return $slacks
 }
 
 set check [expr {[string match ss* $corner] ? "setup" : "hold"}]
@@ -109,9 +122,8 @@ dict for {pattern offset} $schedule {
     set with ""
     set without ""
     set count 0
-    foreach path [row_paths $pins $check] {
-        lassign [moved_slack $path $check] moved_slack moved
-        set slack [get_property $path slack]
+    foreach pair [row_slacks $pins $check] {
+        lassign $pair slack moved_slack
         incr count
         if {$with eq "" || $slack < $with} {
             set with $slack

@@ -89,10 +89,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build/fault_mends")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--selftest", action="store_true",
+                        help="run one variant that changes no logic, which the script must report as not caught")
     args = parser.parse_args()
     out = (ROOT / args.build).resolve()
     out.mkdir(parents=True, exist_ok=True)
     names = ["before"] + list(VARIANTS)
+    if args.selftest:
+        VARIANTS["no_change"] = ("rtl/segmenter.sv", "// Drop a beat held over a core reset without a count",
+                                 "// Drop a held beat without a count", "test=errors")
+        names = ["no_change"]
 
     # Prepare every copy, then run the benches side by side
     for name in names:
@@ -111,6 +117,10 @@ def main():
         print(f"fault_mends: {name}: failed runs {', '.join(failed) or 'none'}: {result}")
         if missing or "SIGNOFF FAIL" not in verdict:
             status = 1
+    if args.selftest:
+        print("fault_mends: selftest PASS, a variant that changes no logic is reported" if status else
+              "fault_mends: selftest FAIL, a variant that changes no logic was taken as caught")
+        return 0 if status else 1
     print("fault_mends: PASS, every mend's test fails without it" if status == 0 else "fault_mends: FAIL")
     return status
 
