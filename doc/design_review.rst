@@ -372,7 +372,8 @@ rebuilt from synthesis to carry the fix. The other stays open, because its fix w
      - An asynchronous reset assertion inside the capture window of a FIFO write, a transmit FIFO write or a
        register read can tear a register that has no reset while its pointer or toggle still steps.
      - medium
-     - Not fixed. Asserting the reset of the enables of those registers one edge later, through the domain's
+     - Fixed by the reset assertion change (see *Sixth review*). Asserting the reset of the enables of those
+       registers one edge later, through the domain's
        ``reset_sync``, was the first proposal. Reading the RTL shows that it fixes the receive side only: there
        the FIFO core's flush pending flag and the receive port's beat flag are the only reset registers in the
        write enable's cone. On the transmit side the scheduler's output count is itself the sum of terms from
@@ -381,11 +382,10 @@ rebuilt from synthesis to carry the fix. The other stays open, because its fix w
        the next edge. The fix there needs a synchronously asserted reset for the scheduler's whole output cone,
        which changes the plan's reset scheme. The holding registers of the register port load only when it
        takes an access, so a write during ``rst_reg_n`` is never torn.
-     - ``make eco-reset-test``, a torn-word test with a capture-window model, fails on the released RTL (see
-       *Sixth review*)
-     - open in the main line's RTL, so releases 1.1 and 1.3 carry it as a known limitation; fixed in releases 1.2
-       and 1.4, the change in ``eco/reset_assert.patch`` (reviewed in *Sixth review*) laid out as a functional
-       change on release 1.1's layout and on release 1.3's (run r24), on which the test passes
+     - ``make eco-reset-test``, a torn-word test with a capture-window model, fails on the RTL from before the
+       change (see *Sixth review*) and passes on the main line's RTL
+     - fixed in the main line's RTL, which carries ``eco/reset_assert.patch``, and so in run r26; releases 1.1 and
+       1.3 carry it as a known limitation, and releases 1.2 and 1.4 lay the change out as a functional change
    * - 8
      - The parser could miss its resynchronizing state at a receive reset while ``cg_rx`` was closed.
      - medium
@@ -571,8 +571,9 @@ Sixth review
 The fix for the fourth review's case 7, a clock-aligned reset assertion for the registers that decide a FIFO
 write and a register acknowledge that steps after its data, was reviewed apart from its design, from the
 requirements and the proposed reset section alone. The first version had two hazards and left four cases
-undecided. The revised change in ``eco/reset_assert.patch`` answers them, and ``make eco-reset-test`` runs the
-torn-word test on the released RTL, on the first version (``eco/reset_assert_v1.patch``) and on the revision. Its
+undecided. The revised change in ``eco/reset_assert.patch`` answers them and is part of the main line's RTL, and
+``make eco-reset-test`` runs the torn-word test on the RTL from before the change, on the first version
+(``eco/reset_assert_v1.patch``) and on the main line's RTL. Its
 hazard seeds make the aligned reset take the assertion one edge late, let root gate enables dip and add
 synchronizer jitter. *Reset assertion and capture windows* in ``eco/reset_section.rst`` describes the change, and
 ``eco/review_v1.rst`` and ``eco/review_v1_answers.rst`` hold the review and the answer to each point.

@@ -111,7 +111,7 @@ resolve its asynchronous fall in their two stages.
      - ``record_count``, ``send_valid`` and the other terms of ``cg_sched_enable``
      - ``cg_sched`` enable, ``cg_sched_enable | ~core_rst_n``
      - gated clock of ``out_count`` and ``out_data``
-     - no in the released RTL, where ``out_count`` clears at once, but yes once ``out_count`` is on the aligned
+     - no in the RTL before the change, where ``out_count`` clears at once, but yes once ``out_count`` is on the aligned
        reset, since a dropped edge then leaves a torn or unshifted ``out_data[0]`` that is written at the next
        edge when the aligned reset is one edge late
    * - T7
@@ -238,13 +238,13 @@ The register read path cannot be closed by moving registers, because the read va
 the core (G6). A reset asserted before the access edge therefore leaves the request waiting through the reset, and
 it is served again.
 
-Compared with the released RTL the change adds four flip-flops and moves the reset net of 23 others. It adds two
+Compared with the RTL before the change the change adds four flip-flops and moves the reset net of 23 others. It adds two
 OR gates for ``scan_mode``, one input each to ``rx_ready`` and the two request next-state ORs, two inputs to
 ``busy`` and two to ``cg_sched_enable``, and moves two existing inputs (``accept`` from ``rx_ready`` to
 ``beat_ready``, and the toggle enable from ``access`` to ``acknowledge_due``). Against the first version it adds
 ``acknowledge_due``, one input to ``busy`` and the two inputs to ``cg_sched_enable``.
 
-``make synth`` on a copy of the checkout with the changed RTL, and on one with the released RTL, gives the figures
+``make synth`` on a copy of the checkout with the changed RTL, and on one with the RTL before the change, gives the figures
 below. The four new flip-flops are ``served`` and ``acknowledge_due`` (``dfrtp``) and the two used ``stage_aligned``
 cells (``dfxtp``). The fall in cells and area is the logic mapper's own variation rather than the change.
 
@@ -289,7 +289,7 @@ late also one at the second edge. Each is written whole with its pointer step, f
 edge. A request falls only while the far acknowledge reads 1 and can rise again only once it reads 0, so the far
 side has always seen the request at 0 before it rises again, and no short low pulse can be missed. A reset asserted
 in the cycle in which the request falls after step 3 starts a new flush after step 5, as a reset asserted just
-after the fall does in the released RTL. The windows in *Reset windows* then grow by the rest of the earlier flush.
+after the fall does in the RTL before the change. The windows in *Reset windows* then grow by the rest of the earlier flush.
 
 The pending flag is released with the aligned reset, one edge after the domain reset, so it is cleared at the fourth
 edge after the reset port rises instead of the third, and the request can fall at the fifth edge at the earliest. A
@@ -309,11 +309,11 @@ In the register handshake the toggle copies ``request_synced`` at every edge of 
 that ``acknowledge_due`` makes, and an access needs the flush at 0. A flush that starts while ``served`` or
 ``acknowledge_due`` is 1 therefore leaves the toggles as a flush alone does.
 
-A register access is acknowledged two core cycles later than in the released RTL. An access that the core carried
-out before a core reset, but did not acknowledge, is carried out again after the reset, so a write then takes effect
-after the reset and a read returns the value after the reset. ``cfg_local_id`` is cleared one or two core edges
-after assertion, and a FIFO flush after release ends one cycle of the reset side later. *Herat-SAR ports and
-registers* and the window table of the plan must state these before the change is merged.
+A register access is acknowledged two core cycles later than in the RTL before the change. An access that the core
+has not acknowledged when a core reset asserts waits and is carried out again after the reset, as *Herat-SAR ports
+and registers*, Register access during resets, gives it, so a write then takes effect after the reset and a read
+returns the value after the reset. ``cfg_local_id`` is cleared one or two core edges after assertion, and a FIFO
+flush after release ends one cycle of the reset side later, as the plan's window table gives it.
 
 Timing
 ^^^^^^
@@ -372,11 +372,10 @@ You run it with
 
    make eco-reset-test
 
-which applies the patch to a copy in ``build/herat_sar/eco_reset/patched``, runs the test on the released RTL, where
-it must fail, and on the patched copy, where it must pass. For the first version you apply
-``eco/reset_assert_v1.patch`` with ``eco/apply.sh OUTPUT_FOLDER eco/reset_assert_v1.patch`` and run
-``eco/run_test.sh`` on it. Each run builds with Icarus under ``$BUILD``, runs seeds 1 to 8 with 40 standard events
-and seeds 1 to 8 with 60 hazard events, four at a time, in about 3 minutes (152 s for the released RTL and 173 s for the revised one), and exits with 1 on any torn or
+which reverses the patch on a copy in ``build/herat_sar/eco_reset/before`` and runs the test there, where it must
+fail, applies the first version (``eco/reset_assert_v1.patch``) to another copy, where it must fail too, and runs
+it on ``rtl/``, where it must pass. Each run builds with Icarus under ``$BUILD``, runs seeds 1 to 8 with 40 standard events
+and seeds 1 to 8 with 60 hazard events, four at a time, in about 3 minutes (152 s for the RTL before the change and 173 s for the revised one), and exits with 1 on any torn or
 repeated word, hang, lockstep loss or missing verdict.
 
 .. list-table::
