@@ -39,7 +39,6 @@ class Proof:
     expect: str
     parameters: dict = dataclasses.field(default_factory=dict)
     reads: list = dataclasses.field(default_factory=list)
-    patched: bool = False
 
 
 RX_FIFO_SOURCES = ["rtl/rx_port.sv", "rtl/rx_fifo.sv", "rtl/cdc_fifo.sv", "rtl/sync_bit.sv"]
@@ -62,16 +61,19 @@ PROOFS = [
     Proof("cg_out_reset_while_valid", "survivor 19 of an earlier draw: cg_out's enable with its reset term stuck "
           "at 0, beat fields compared while dsp_out_valid is high",
           [], "cg_out_miter.sv", [], "equivalent", {"WHILE_VALID": 1}, ["rtl/dsp_out.sv"]),
-    Proof("cg_rx_fifo_reset", "survivor 15: cg_rx_fifo's enable with its reset term stuck at 0",
-          [], "cg_rx_fifo_miter.sv", [], "equivalent", {}, RX_FIFO_SOURCES),
-    Proof("rx_beat_valid_reset", "the reset assertion change's survivor 19: u_rx_port.beat_valid never reset",
+    Proof("rx_beat_valid_reset", "survivor 19: u_rx_port.beat_valid never reset",
           ["rtl/rx_port.sv"], "rx_reset_miter.sv",
           [(BEAT_VALID_RESET, r"\1always_ff @(posedge clk) begin\n\1    beat_valid <= accept;\n")],
-          "equivalent", {}, RX_FIFO_READS, patched=True),
-    Proof("cg_rx_fifo_reset_patched", "survivor 15 on the reset assertion change: cg_rx_fifo's enable with its reset "
-          "term stuck at 0",
-          ["rtl/rx_port.sv"], "rx_reset_miter.sv", [], "equivalent", {"GATE_RESET_TERM": 0}, RX_FIFO_READS,
-          patched=True),
+          "equivalent", {}, RX_FIFO_READS),
+    Proof("cg_rx_fifo_reset", "survivor 15: cg_rx_fifo's enable with its reset term stuck at 0",
+          ["rtl/rx_port.sv"], "rx_reset_miter.sv", [], "equivalent", {"GATE_RESET_TERM": 0}, RX_FIFO_READS),
+    Proof("scanner_pass_hold", "survivor 8: pass_active's hold value stuck at 0 while no pass runs and none is "
+          "requested",
+          ["rtl/scanner.sv"], "scanner_miter.sv",
+          [(r"^(\s*)if \(pass_request\) begin\n(\s*)pass_active <= 1'b1;\n(\s*)scan_index <= '0;\n(\s*)end$",
+            r"\1if (pass_request) begin\n\2pass_active <= 1'b1;\n\3scan_index <= '0;\n\4end else begin\n"
+            r"\2pass_active <= 1'b0;\n\4end")],
+          "equivalent"),
 ]
 
 # Mutants that change an output, which the proofs must find
@@ -91,23 +93,19 @@ CONTROLS = [
           [], "cg_out_miter.sv", [], "differs", {}, ["rtl/dsp_out.sv"]),
     Proof("cg_rx_fifo_reset_and_write", "cg_rx_fifo's enable with its reset term and its memory_write term stuck at 0",
           [], "cg_rx_fifo_miter.sv", [], "differs", {"WRITE_TERM": 0}, RX_FIFO_SOURCES),
+    Proof("scanner_pass_start", "survivor 8's hold value stuck at 1, so that a pass starts unrequested",
+          ["rtl/scanner.sv"], "scanner_miter.sv",
+          [(r"^(\s*)if \(pass_request\) begin\n(\s*)pass_active <= 1'b1;\n(\s*)scan_index <= '0;\n(\s*)end$",
+            r"\1if (pass_request) begin\n\2pass_active <= 1'b1;\n\3scan_index <= '0;\n\4end else begin\n"
+            r"\2pass_active <= 1'b1;\n\4end")],
+          "differs"),
     Proof("rx_beat_valid_held", "u_rx_port.beat_valid never reset and held through a flush, so that a beat taken "
           "at a reset's first edge is written after the flush",
           ["rtl/rx_port.sv"], "rx_reset_miter.sv",
           [(BEAT_VALID_RESET,
             r"\1always_ff @(posedge clk) begin\n\1    beat_valid <= accept | (beat_valid & write_flush);\n")],
-          "differs", {}, RX_FIFO_READS, patched=True),
+          "differs", {}, RX_FIFO_READS),
 ]
-
-
-def patch_rtl(out):
-    """Apply the reset assertion change to a copy of the RTL, and return the copy's root."""
-    root = out / "patched"
-    done = subprocess.run([ROOT / "eco" / "apply.sh", root], capture_output=True, text=True)
-    print(done.stdout + done.stderr, end="", flush=True)
-    if done.returncode != 0:
-        raise RuntimeError("the reset assertion change does not apply")
-    return root
 
 
 def mutate(proof, root, folder):
@@ -144,8 +142,9 @@ def prove(proof, root, out):
                            capture_output=True, text=True)
     if built.returncode != 0 or not aig.exists():
         return f"Yosys failed, see {folder / 'yosys.log'}"
-    # Run bounded model checking, then signal correspondence and induction
-    command = ["prlimit", f"--cpu={CPU_SECONDS}", "yosys-abc", "-c", f"read_aiger {aig}; print_stats; dprove"]
+    # Run bounded model checking, then signal correspondence and induction. Property directed reachability
+    # gets 600 s in place of its default 60, which a loaded machine reached at frame 27 of survivor 19's miter.
+    command = ["prlimit", f"--cpu={CPU_SECONDS}", "yosys-abc", "-c", f"read_aiger {aig}; print_stats; dprove -T 600"]
     done = subprocess.run(command, cwd=folder, capture_output=True, text=True)
     (folder / "abc.log").write_text(done.stdout + done.stderr)
     if re.search(r"^Networks are equivalent", done.stdout, re.M | re.I):
@@ -157,15 +156,11 @@ def prove(proof, root, out):
 
 def run(proofs, out):
     failed = []
-    patched = None
     for proof in proofs:
         start = time.monotonic()
         print(f"{proof.name}: {proof.mutant}", flush=True)
         try:
-            # Prove a mutant of the reset assertion change on its patched copy
-            if proof.patched and patched is None:
-                patched = patch_rtl(out)
-            verdict = prove(proof, patched if proof.patched else ROOT, out)
+            verdict = prove(proof, ROOT, out)
         except (RuntimeError, OSError) as error:
             verdict = str(error)
         passed = verdict == proof.expect
