@@ -64,18 +64,17 @@ Rumur (Debian package `rumur`) runs the protocol models.
 | `make eco` | the engineering change stage on the extracted detailed route: the `rx_clk` port subtree brought to its domain's mean, repeaters on slow nets, `core_clk` balanced on the extraction, slew, capacitance, setup and hold repaired in both modes, and the changed nets routed again, in up to three rounds, each in an `openroad` session of its own from the database that the round before wrote (kept as `round<N>_input.odb`; `ECO_ROUND=N` starts one round alone); the third splits slow clock nets with a copy of their buffer instead of adding a level, repairs setup with a 0.05 ns margin, sheds delay buffers ahead of late unscheduled clock pins and leaves the balance alone; `make finish` runs it first |
 | `make finish views` | fill, final database, netlists with and without supply pins, LEF, GDS and picture; SPEF, SDC and Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, one corner a session (`make -j3 views` runs the three side by side); the hold-buffer report by clock and mode |
 | `make views-check` | reads every view back and compares its timing with the sign-off run's |
-| `make signoff` | all of the above from the committed files, then the whole `signoff run` and the project's own checks side by side, first for the released configuration and then for the reset assertion change's (`signoff/herat_sar_eco.toml`) with its views' read-back; `SIGNOFF_ARGS=--record` also writes each run's figures to `runs/signoff.csv` |
+| `make signoff` | all of the above from the committed files, then the whole `signoff run` and the project's own checks side by side, and the views' read-back; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
+| `make skew-offsets` | each scheduled offset timed on the final layout with its pins and with them moved to the mean of the other `core_clk` pins: setup at ss, hold at ff, one corner a session |
 | `make -f flow/checks.mk checks` | the project's own checks on the final database (scan shift simulation, four-state simulation, clock tree, hold buffers, idle power, outline, power feed points) |
 | `make -f flow/checks.mk checks-selftest` | shows every own check failing on its bad input |
 | `make -f flow/checks.mk powerup` | 200 random power-up draws of the flush handshakes |
 | `make -f flow/checks.mk powerup-overlap` | power-up draws at the minimum reset overlap of 80 ns, the core released first and last |
 | `make -f flow/checks.mk powerup-stuck` | each clock-crossing FIFO loaded stuck, with `rst_core_n` asserted just after the link reset ends, so that only the core side's clear can end the wait |
-| `make proofs` | Yosys proofs that chosen mutants change no output |
+| `make proofs` | Yosys proofs that chosen mutants change no output (`make proofs-selftest` shows each miter finding a mutant that does) |
+| `make fault-mends` | the bench on the RTL with each receive and transmit fault mend taken out, and on the RTL from before the mends, each of which must fail in the run that holds its test (outside CI, a few minutes); `make fault-mends-selftest` shows it reporting a copy that changes no logic |
 | `make tree-table` | the `core_clk` path of each root gate's latest and earliest register on the final layout at ss, stage by stage, with each net's length and layers |
-| `make eco-reset-test` | the reset assertion change of `eco/`: its torn-word test on the released RTL and on the change's first version, which must fail, and on the patched copy, which must pass |
-| `make functional-eco` | the reset assertion change of `eco/` laid out as a functional change on the final database: the patched copy of the RTL synthesized, the changed cones copied in, new cells placed beside their loads, the changed nets repaired, released wires within 1% of the slew limit split, a mend round on the change's own extraction, and only the changed nets routed again, into `build/herat_sar/functional_eco/`, with the placed patch and the repaired layout saved before routing and the repair's cells listed in `repair_cells.txt`; `FECO_STOP=repair` in the environment of `openroad flow/functional_eco.tcl` ends the stage there |
-| `make functional-eco-views` | the change's views at three corners, one corner a session, and its hold-buffer report, into `build/herat_sar/functional_eco/final/` |
-| `make functional-eco-checks` | the project's own checks on the change's database and patched RTL |
+| `make eco-reset-test` | the torn-word test of the reset assertion change (`eco/`) on the RTL from before the change and on the change's first version, which must fail, and on `rtl/`, which must pass |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
 | `python3 model/test_model.py` | the reference model's self-test |
 
