@@ -193,15 +193,15 @@ final layout at ss_100C_1v60 without on-chip variation the ``rbuf`` port 1 pins 
 ``ctx`` writes have +0.183 ns there. ``core_clk`` skew aside from the offsets is 0.953 ns, with its latest register
 at 4.390 ns (see *Run r14: the engineering change stage on the extraction*).
 
-Run r23
+Run r26
 -------
 
-Run r23 keeps the schedule above. Its layout is run r22's through the second round of the engineering change
-stage, whose third round splits each slow clock net with a copy of its buffer instead of adding a repeater. The
-project's clock check on r23's final layout, at ss_100C_1v60 without on-chip variation, measures each scheduled pin
-against the mean of the other ``core_clk`` clock pins (3.576 ns) and passes every one within 1.5 ns.
+Run r26 is the released layout. It keeps the schedule above, on the RTL with the reset assertion change and the
+receive and transmit fault mends, through every stage from synthesis. The project's clock check on its final
+layout, at ss_100C_1v60 without on-chip variation, measures each scheduled pin against the mean of the other
+``core_clk`` clock pins (3.593 ns) and passes every one within 1.5 ns.
 
-.. list-table:: Scheduled offsets, run r23, project's clock check at ss_100C_1v60
+.. list-table:: Scheduled offsets, run r26, project's clock check at ss_100C_1v60
    :header-rows: 1
 
    * - clock pin
@@ -209,57 +209,89 @@ against the mean of the other ``core_clk`` clock pins (3.576 ns) and passes ever
      - measured (ns)
    * - ``u_rx_core.u_buf_mgr.rbuf_b0_hi.u_macro/clk1``
      - -1.0
-     - -1.159
+     - -0.648
    * - ``u_rx_core.u_buf_mgr.rbuf_b0_lo.u_macro/clk1``
      - -1.0
-     - -1.093
+     - -1.052
    * - ``u_rx_core.u_buf_mgr.rbuf_b1_hi.u_macro/clk1``
      - -1.0
-     - -1.018
+     - -0.987
    * - ``u_rx_core.u_buf_mgr.rbuf_b1_lo.u_macro/clk1``
      - -1.0
-     - -1.280
+     - -1.265
    * - ``u_rx_core.u_buf_mgr.rbuf_b2_hi.u_macro/clk1``
      - -1.0
-     - -1.135
+     - -1.134
    * - ``u_rx_core.u_buf_mgr.rbuf_b2_lo.u_macro/clk1``
      - -1.0
-     - -1.052
+     - -1.099
    * - ``u_rx_core.u_ctx_engine.ctx_hi.u_macro/clk0``
      - +0.2
-     - +0.270
+     - +0.181
    * - ``u_rx_core.u_ctx_engine.ctx_lo.u_macro/clk0``
      - +0.2
-     - +0.356
+     - +0.149
 
-Every ``rbuf`` port 1 pin arrives 0.018 to 0.280 ns earlier than planned, and the ``ctx`` port 0 pins 0.070 and
-0.156 ns later. The ``ctx_lo`` port 0 pin is the latest ``core_clk`` sink, at 3.933 ns, 0.044 ns after the latest
-register (3.889 ns), so on r23 the late offset sets the insertion delay, which meets the specification's 4.0 ns.
-``core_clk`` skew aside from the offsets is 0.525 ns.
+The latest ``core_clk`` sink is a register, ``u_rx_core.u_dsp_out.issued[4]``, at 3.999 ns, and ``core_clk`` skew
+aside from the offsets is 0.657 ns.
 
-Worst setup slack at ss_100C_1v60 with the schedule, from the flow's report on r23's final layout and its
-extraction for that corner, whose worst setup slack equals sign-off's (+0.134 ns):
+``make skew-offsets`` times each offset on the final layout with the flow's extraction and the written functional
+constraints, one corner a session: setup at ss_100C_1v60 and hold at ff_n40C_1v95, with the 5% derates. The
+"without" column moves every pin of the row to the mean arrival of the free ``core_clk`` pins at that corner
+(3.773 ns at ss, 1.362 ns at ff, derated) and takes each path launched or captured at those pins again from its own
+launch and capture arrivals, so the common-path credit stays as timed with the offset. Each row covers the 50 worst
+paths from each pin's outputs and into each pin's inputs.
 
-.. list-table:: SRAM and context-loop paths, run r23
+.. list-table:: Worst slack on the paths that each offset moves, run r26 (ns)
+   :header-rows: 1
+
+   * - offset
+     - measured, derated
+     - setup at ss, with
+     - setup at ss, without
+     - hold at ff, with
+     - hold at ff, without
+   * - ``rbuf`` port 1, -1.0 ns (6 pins)
+     - -1.082
+     - +0.346
+     - +1.536
+     - +0.956
+     - +0.543
+   * - ``ctx`` port 0, +0.2 ns (2 pins)
+     - +0.173
+     - +0.591
+     - +0.434
+     - +0.364
+     - +0.407
+   * - the layout as a whole (worst 400 endpoints and the rows' paths)
+     -
+     - +0.346
+     - +0.434
+     - +0.066
+     - +0.066
+
+The ``rbuf`` offset no longer helps setup on this layout. Its reads have +2.984 ns with it, and its port 1 chip
+select of ``rbuf_b2_hi``, which the early clock captures, is the worst setup path of the run at +0.346 ns. Without
+the offset the reads keep about 1.9 ns and that input gains the offset back. The ``ctx`` offset gives the loop's
+writes 0.157 ns. Hold on the moved paths keeps more than 0.3 ns either way, and the layout's worst hold path is
+not one of them.
+
+Worst setup slack at ss_100C_1v60 with the schedule, from the flow's report on the final layout:
+
+.. list-table:: SRAM and context-loop paths, run r26
    :header-rows: 1
 
    * - paths
      - slack (ns)
    * - ``ctx`` reads (port 1 to the loop registers)
-     - +4.274
+     - +4.753
    * - ``ctx`` writes (into port 0), the end of the context loop
-     - +0.347
+     - +0.591
    * - ``rbuf`` reads (port 1 to the bank mux)
-     - +3.200
-   * - ``rbuf`` inputs (worst of all ports' pins, a port 1 chip select of ``rbuf_b2_hi``)
-     - +0.722
+     - +2.984
+   * - ``rbuf`` inputs (worst of all ports' pins, the port 1 chip select of ``rbuf_b2_hi``)
+     - +0.346
    * - ``stg`` reads
-     - +4.209
+     - +4.168
    * - ``stg`` writes
-     - +3.250
-
-The worst setup path of the run is not an SRAM or loop path: it ends at the enable of the ``cg_rx`` clock gate,
-from ``u_rx_core.u_ctx_engine.link_valid``. Hold at ff_n40C_1v95 has +0.058 ns in the functional mode and
-+0.057 ns in the shift mode (sign-off), both on paths between registers. No layout of r23 was made without the
-offsets, so its worst slack without them was not measured. The latest figures without any offset are run r09's
-above.
+     - +3.172
