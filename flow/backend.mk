@@ -1,7 +1,7 @@
 # Herat-SAR back end: scan chains, clock tree, routing, finishing and views.
 # Included by the Makefile, whose variables and content_stamp it uses.
 
-.PHONY: scan cts route eco finish views
+.PHONY: scan cts route eco mend finish views
 
 # Hand-off views at the three corners, functional and shift constraints at each
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -10,6 +10,7 @@ scan: $(BUILD)/scan/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
+mend: $(BUILD)/mend/$(DESIGN).odb
 finish: $(BUILD)/final/$(DESIGN).odb
 views: $(VIEW_CORNERS:%=$(BUILD)/final/$(DESIGN)_%.lib) $(BUILD)/final/hold_buffers_by_clock.txt $(BUILD)/final/$(DESIGN)_power.v
 
@@ -64,8 +65,16 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
 	done
 	cat $(BUILD)/eco/eco_round*.log > $(BUILD)/eco/eco.log
 
+# Clock pins that the engineering change stage left over 0.19 ns at ss get a
+# clock buffer halfway to their driver, and the changed nets are routed again
+$(BUILD)/mend/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_TCL) flow/extract.tcl flow/mend_clock.tcl constraints/func.sdc FORCE
+	$(content_stamp)
+
+$(BUILD)/mend/$(DESIGN).odb: $(BUILD)/mend/inputs.sha256
+	$(OPENROAD) flow/mend_clock.tcl 2>&1 | tee $(BUILD)/mend/mend.log
+
 # Fill, final database, netlist, LEF, GDS and picture
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_TCL) flow/finish.tcl constraints/func.sdc FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/mend/$(DESIGN).odb $(SRAM_LIBS) $(BACKEND_TCL) flow/finish.tcl constraints/func.sdc FORCE
 	$(content_stamp)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256

@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/backend.tcl
 
-load_stage eco
+load_stage mend
 set final_dir $build_dir/final
 file mkdir $final_dir
 
