@@ -3,22 +3,21 @@ Herat-SAR integration notes
 
 Herat-SAR is delivered as one flat hard block, ``herat_sar``, built in sky130hd with ``NUM_CLASSES`` = 4 for
 75 MHz. This page gives what you need to place it in the chip and to connect and time its ports, clocks, resets,
-supplies and scan. Every figure names the run that it comes from, and the figures are those of run r23 wherever
-no other run is named. Run r23 is release 1.3, and it is signed off: its sign-off run from commit db81e70 ends
-SIGNOFF PASS, every one of the project's own checks passes, the ``core_clk`` insertion delay included, and the
-release bars pass at commit 1783ce5. The fourth review's case 7 is a known limitation of this release (see
-Resets). If a later run replaces r23, take the figures again from that run's views. Figures on paths through the SRAMs rest on the kit's typical-only SRAM model and are
-estimates (see Estimates below).
+supplies and scan. Every figure names the run that it comes from, and the figures are those of run r26 wherever
+no other run is named. Run r26 is release 1.5. Its sign-off run, at commit eaa3aac, ends SIGNOFF OPEN: 28 checks pass, and the mutant
+check is open as a ``tool:`` row of ``signoff/pending``, so the block is not signed off. Every one of the project's own checks passes, the ``core_clk`` insertion delay
+included. If a later run replaces r26, take the figures again from that run's views. Figures on paths through the
+SRAMs rest on the kit's typical-only SRAM model and are estimates (see Estimates below).
 
 Outline and pins
 ----------------
 
-The outline is fixed at RTL freeze. In run r23 the die is 3231.50 x 2165.12 um and the core lies 10.12 um inside
+The outline is fixed at RTL freeze. In run r26 the die is 3231.50 x 2165.12 um and the core lies 10.12 um inside
 the east and west die edges and 10.88 um inside the north and south die edges. Pins are on met3 on the east and
-west edges and on met2 on the south edge. Nothing is placed on the north edge. The table is read from run r23's
+west edges and on met2 on the south edge. Nothing is placed on the north edge. The table is read from run r26's
 LEF, and every pin is where run r18 placed it.
 
-.. list-table:: Pins by edge, run r23
+.. list-table:: Pins by edge, run r26
    :header-rows: 1
 
    * - edge
@@ -70,11 +69,11 @@ Port budgets
 Every data port is registered inside the block. Input and output delays count from the mean clock arrival at the
 block's registers of the port's clock. The SDC of each mode, as written with the views, names for every port the
 register nearest that mean (``-reference_pin``), so your timer applies the budget as the block's sign-off run does.
-In run r23 every port register in the functional mode lies within sign-off's window of that mean at all three
-corners. The widest at ss_100C_1v60 are 0.231 ns for ``core_clk``, 0.482 ns for ``rx_clk``
-(``u_rx_reset_sync.stage_second``, late), 0.338 ns for ``tx_clk`` and 0.295 ns for ``reg_clk``, against 0.5 ns for
-the first three and 1.2 ns for ``reg_clk``. In the shift mode all 357 port registers lie within 1.2 ns of
-``scan_clk``'s mean (worst 0.777 ns, at ss_100C_1v60).
+In run r26 every port register in the functional mode lies within sign-off's window of that mean at all three
+corners. The widest at ss_100C_1v60 are 0.251 ns for ``core_clk``, 0.438 ns for ``rx_clk``
+(``u_rx_fifo.u_fifo.write_pointer[1]``, late), 0.359 ns for ``tx_clk`` and 0.320 ns for ``reg_clk``, against 0.5 ns
+for the first three and 1.2 ns for ``reg_clk``. In the shift mode all 358 port registers lie within 1.2 ns of
+``scan_clk``'s mean (worst 0.729 ns, at ss_100C_1v60).
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -127,7 +126,7 @@ ports do. Use the mean register arrival, which the port budgets count from. The 
 and latest arrival of each clock, without derate and with the SRAM clock pins included, as ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs on its pin.
 
-.. list-table:: Register clock arrival in the functional mode (ns), run r23, late arrivals on the flow's extraction with 5% OCV
+.. list-table:: Register clock arrival in the functional mode (ns), run r26, late arrivals on the flow's extraction with 5% OCV
    :header-rows: 1
 
    * - clock
@@ -135,35 +134,34 @@ and ``max_clock_tree_path`` arcs on its pin.
      - tt_025C_1v80 earliest, mean, latest
      - ff_n40C_1v95 earliest, mean, latest
    * - ``core_clk``
-     - 3.532, 3.755, 4.083
-     - 1.941, 2.060, 2.249
-     - 1.280, 1.360, 1.480
+     - 3.510, 3.773, 4.199
+     - 1.926, 2.065, 2.301
+     - 1.278, 1.363, 1.520
    * - ``rx_clk``
-     - 2.904, 3.001, 3.507
-     - 1.591, 1.650, 1.947
-     - 1.052, 1.092, 1.287
+     - 2.642, 2.809, 3.269
+     - 1.444, 1.540, 1.803
+     - 0.954, 1.019, 1.193
    * - ``tx_clk``
-     - 2.899, 2.972, 3.355
-     - 1.578, 1.622, 1.836
-     - 1.053, 1.082, 1.225
+     - 2.918, 2.974, 3.354
+     - 1.595, 1.629, 1.834
+     - 1.066, 1.089, 1.224
    * - ``reg_clk``
-     - 2.770, 3.029, 3.339
-     - 1.540, 1.688, 1.866
-     - 1.021, 1.119, 1.242
+     - 2.785, 3.129, 3.472
+     - 1.543, 1.741, 1.929
+     - 1.019, 1.151, 1.270
 
 The OCV makes these arrivals about 5% later than the ones that the port budgets count from. Sign-off, without
-derate, puts the mean ``core_clk`` register arrival at 3.575 ns at ss_100C_1v60 on run r23.
+derate, puts the mean ``core_clk`` register arrival at 3.592 ns at ss_100C_1v60 on run r26.
 
-Run r23 meets the specification's 4.0 ns of ``core_clk`` insertion delay at ss_100C_1v60 and its 0.7 ns of skew
-within each domain. The project's clock check, which times the tree without derate, reads 3.933 ns at the latest
-clock pin, the write port of the context memory's low half (``u_rx_core.u_ctx_engine.ctx_lo.u_macro/clk0``), which
-carries a scheduled offset. The latest register (``u_rx_core.u_dsp_out.release_tail[2]``) is at 3.889 ns. Aside
-from the scheduled offsets the ``core_clk`` skew is 0.525 ns, between 3.363 ns at
-``u_rx_core.u_dsp_out.mux_data[24]`` and that register. The other domains' skews are 0.575 ns for ``rx_clk``,
-0.435 ns for ``tx_clk`` and 0.542 ns for ``reg_clk``.
+Run r26 meets the specification's 4.0 ns of ``core_clk`` insertion delay at ss_100C_1v60 and its 0.7 ns of skew
+within each domain. The project's clock check, which times the tree without derate, reads 3.999 ns at the latest
+clock pin, a register (``u_rx_core.u_dsp_out.issued[4]``). Aside from the scheduled offsets the ``core_clk`` skew is
+0.657 ns, between 3.343 ns at ``u_segmenter.dsp_in_data_port[43]`` and that register. The other domains' skews are
+0.597 ns for ``rx_clk``, 0.415 ns for ``tx_clk`` and 0.655 ns for ``reg_clk``, whose latest pin is
+``u_reg_port.reg_rdata[1]`` (3.307 ns) behind a clock buffer that the clock slew mend added.
 
-In the shift mode the mean ``scan_clk`` arrival is 3.996 ns at ss_100C_1v60, 2.197 ns at tt_025C_1v80 and 1.446 ns
-at ff_n40C_1v95 (run r23, sign-off).
+In the shift mode the mean ``scan_clk`` arrival is 4.434 ns at ss_100C_1v60, 2.435 ns at tt_025C_1v80 and 1.594 ns
+at ff_n40C_1v95 (run r26, sign-off).
 
 Scheduled offsets
 -----------------
@@ -172,7 +170,7 @@ The tree inside the block carries offsets that you must keep. Leave the block's 
 rebuild, resize or rebalance it, and time the block with propagated clocks on its own netlist and SPEF or on its
 Liberty model. *Herat-SAR skew schedule* gives each offset with its reason.
 
-.. list-table:: Run r23, project's clock check at ss_100C_1v60
+.. list-table:: Run r26, project's clock check at ss_100C_1v60
    :header-rows: 1
 
    * - clock pins
@@ -180,17 +178,17 @@ Liberty model. *Herat-SAR skew schedule* gives each offset with its reason.
      - measured
    * - ``u_rx_core.u_buf_mgr.rbuf_b*.u_macro/clk1``, the six ``rbuf`` read ports
      - 1.0 ns before the mean of ``core_clk``'s other clock pins
-     - 1.018 to 1.280 ns before it
+     - 0.648 to 1.265 ns before it
    * - ``u_rx_core.u_ctx_engine.ctx_*.u_macro/clk0``, the two ``ctx`` write ports
      - 0.2 ns after the same mean
-     - 0.270 (``ctx_hi``) and 0.356 ns (``ctx_lo``) after it
+     - 0.181 (``ctx_hi``) and 0.149 ns (``ctx_lo``) after it
 
 Both offsets are at SRAM clock pins inside the block, so no port register moves with them and the port budgets
 are unchanged. The ``rbuf`` read ports are the earliest ``core_clk`` sinks, so they set the ``min_clock_tree_path``
-arc of ``core_clk`` in the Liberty models. The ``ctx_lo`` write port arrives 0.044 ns after the latest register, so
-it sets the ``max_clock_tree_path`` arc of ``core_clk`` (3.933 ns at ss_100C_1v60), while the ``ctx_hi`` write
-port arrives inside the registers' spread. Run r23 schedules no other offset. The spread of the remaining
-``core_clk`` registers, the DSP port registers among them, is part of the clock arrivals above.
+arc of ``core_clk`` in the Liberty models. Both ``ctx`` write ports arrive inside the registers' spread, so the
+latest register sets the ``max_clock_tree_path`` arc of ``core_clk`` (3.999 ns at ss_100C_1v60). Run r26 schedules
+no other offset. The spread of the remaining ``core_clk`` registers, the DSP port registers among them, is part of
+the clock arrivals above.
 
 Resets
 ------
@@ -205,35 +203,24 @@ together for at least 80 ns of running clocks, release the resets and wait for `
 after the rise (516th if the reset synchronizer resolves late), before which it accepts no traffic. What each reset
 alone does at the ports is given in the Resets at the ports section of *Herat-SAR ports and registers*.
 
-The main line's RTL has a known limitation at reset assertion (*Herat-SAR design review*, Fourth review, case 7),
-and so does every layout built from it, run r23 included. When
-``rst_rx_n`` falls inside the capture window of an ``rx_clk`` edge at which a beat is written into the receive FIFO,
-or ``rst_core_n`` falls inside the capture window of a ``core_clk`` edge at which a beat is written into the
-transmit FIFO or a register read loads its data, a register without reset can take some bits of the old value and
-some of the new while its FIFO pointer or acknowledge toggle still steps. The side that is not in reset can then
-use the torn word: the core reads a torn beat from the receive FIFO, the link receives a torn beat on ``tx_data``,
-or the host reads a torn ``reg_rdata``. ``rst_tx_n`` and ``rst_reg_n`` alone tear nothing. It needs traffic at the
-edge where the reset falls, so it cannot occur when you assert those resets only while the link and the host are
-idle, or assert all four together at power-up as described above. The torn-word test (``make eco-reset-test``)
-shows it on the main line's RTL, from which run r23 is built, in every one of its 16 runs of 40 to 60 resets aimed
-at transfers. Run r23 does not carry the change that fixes it.
+The main line's RTL carries the reset assertion change (*Herat-SAR design review*, Fourth review, case 7, and Sixth
+review), and so do run r26 and release 1.5. The registers that decide a FIFO write, the beat behind it and the
+register acknowledge take a reset aligned to their clock, so a reset asserted inside a capture window tears no word.
+It shows at the ports in three ways (*Reset assertion and capture windows* in the plan's Resets section):
 
-Release 1.4 is run r23's layout with the reset assertion change of ``eco/`` (*Herat-SAR design review*, Sixth
-review) laid out as a functional change (run r24, see Release 1.4 below), and case 7 is no longer a limitation of
-it: the registers that decide a FIFO write, the beat behind it and the register acknowledge take a reset aligned to
-their clock, so a write and its pointer step either both happen or neither does, and the torn-word test passes on
-the patched RTL (16 of 16 runs). Release 1.2 lays out the same change on release 1.1's layout. Both differ from the
-main line's RTL at the ports in three ways (*Reset assertion and capture windows* in the plan's Resets section):
+* ``reg_ack`` rises two ``core_clk`` cycles and 2 to 5 ``reg_clk`` cycles after the core carries out an access. An
+  access in flight when ``rst_core_n`` asserts, which the core has not carried out or carried out less than one
+  core cycle before the assertion, waits and is carried out once the core is ready, so a write takes effect after
+  the reset and a read returns the value after the reset.
+* The pending flag of each FIFO's write side is released with the aligned reset, one edge after the domain reset.
+  After a long reset the receive FIFO's flush therefore ends at most 227 ns after ``rst_rx_n`` rises, and a flush of
+  the transmit FIFO from the core side ends one ``core_clk`` cycle later than the domain reset alone would give. The
+  bounds from assertion follow from the domain reset, because the flush request still rises at the first edge after
+  assertion.
+* ``cfg_local_id`` is cleared one or two ``core_clk`` edges after ``rst_core_n`` falls, not at once.
 
-* A register access is acknowledged two ``core_clk`` cycles later. An access that the core carried out before a
-  core reset, but did not acknowledge, is carried out again after the reset, so a write then takes effect after the
-  reset and a read returns the value after the reset.
-* A FIFO flush after a long reset ends one cycle of the reset side's clock later: 227 ns instead of 211 ns from the
-  release of ``rst_rx_n`` for the receive FIFO, one ``core_clk`` cycle later for the transmit FIFO. The bounds from
-  assertion do not change.
-* ``cfg_local_id`` is cleared one or two ``core_clk`` edges after ``rst_core_n`` falls instead of at once.
-
-The power-up sequence above, the 80 ns overlap and the scan protocol are unchanged.
+Releases 1.3 and earlier carry the limitation that the change closes, apart from releases 1.2 and 1.2.1, which lay
+the change out on release 1.1's layout.
 
 Scan
 ----
@@ -241,7 +228,7 @@ Scan
 Every flip-flop is a scan flip-flop on one of eight chains. No chain crosses a clock domain except chain 7, which
 passes a lockup latch between its ``tx_clk`` and ``reg_clk`` parts.
 
-.. list-table:: Scan chains, run r23
+.. list-table:: Scan chains, run r26
    :header-rows: 1
 
    * - chain
@@ -251,11 +238,11 @@ passes a lockup latch between its ``tx_clk`` and ``reg_clk`` parts.
    * - 0 to 5
      - ``scan_in[5:0]``, ``scan_out[5:0]``
      - ``core_clk``
-     - 1,447 or 1,448 each, 8,687 in all
+     - 1,448 or 1,449 each, 8,692 in all
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``rx_clk``
-     - 659
+     - 660
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``tx_clk``, then ``reg_clk``
@@ -263,8 +250,8 @@ passes a lockup latch between its ``tx_clk`` and ``reg_clk`` parts.
 
 To shift, hold ``scan_mode`` and ``scan_en`` at 1 and the four resets at 1, and clock ``scan_clk`` at 25 MHz or
 slower. Every clock mux then selects ``scan_clk``. Drive ``scan_in`` at most 10 ns after the ``scan_clk`` edge
-at the block's mean arrival and strobe ``scan_out`` with 10 ns allowed before the next edge. Run r23 meets shift
-setup with 15.352 ns to spare at ss_100C_1v60 and shift hold with 0.057 ns at ff_n40C_1v95 (sign-off), and the
+at the block's mean arrival and strobe ``scan_out`` with 10 ns allowed before the next edge. Run r26 meets shift
+setup with 14.261 ns to spare at ss_100C_1v60 and shift hold with 0.066 ns at ff_n40C_1v95 (sign-off), and the
 project's scan shift simulation passes a pattern through each of the eight chains of its netlist. The capture
 cycle, with ``scan_en`` at 0, is not a signed-off mode, so neither SDC times it. In functional mode tie
 ``scan_mode`` and ``scan_en`` to 0. The flow writes the chain order to ``build/herat_sar/scan/chains.json``.
@@ -279,12 +266,12 @@ Supplies
 --------
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V. Both are pins on met5 only: horizontal straps at a
-27.2 um pitch (78 ``VDD`` and 79 ``VSS`` straps in run r23's LEF) from x 10.12 to 3221.38 um, over met4 straps.
+27.2 um pitch (78 ``VDD`` and 79 ``VSS`` straps in run r26's LEF) from x 10.12 to 3221.38 um, over met4 straps.
 Connect your grid to the west and east ends of every met5 strap, where sign-off feeds the block. Signals stay on
 met1 to met4, and the LEF obstructs those layers over the whole outline.
 
 The specification allows a static drop of 3% (54 mV) per rail for the chip, and the block's drop adds to the
-chip's. Run r23 drops 9.52 mV (0.529%) on ``VDD`` and 9.44 mV (0.524%) on ``VSS`` at full load, both worst at
+chip's. Run r26 drops 9.52 mV (0.529%) on ``VDD`` and 9.43 mV (0.524%) on ``VSS`` at full load, both worst at
 ``u_segmenter.stg_hi.u_macro`` (sign-off, the workload's full-load window at tt_025C_1v80, each SRAM counted at
 4 mA). The rest, 44.5 mV (2.47%) on ``VDD`` and 44.6 mV (2.48%) on ``VSS``, is left for your grid up to the ends
 of the straps.
@@ -296,7 +283,7 @@ The flow writes ``hold_buffers_by_clock.txt`` with the views. It times every hol
 ff_n40C_1v95 and gives it to the mode with the smaller hold slack through it and to the clock that launches into it
 there. The specification allows hold buffers under 8% of the standard-cell area.
 
-.. list-table:: Hold buffers, run r23
+.. list-table:: Hold buffers, run r26
    :header-rows: 1
 
    * - mode
@@ -306,24 +293,29 @@ there. The specification allows hold buffers under 8% of the standard-cell area.
      - share of the cell area
    * - func
      - ``core_clk``
-     - 161
-     - 1,611.5
-     - 0.22%
+     - 154
+     - 1,536.5
+     - 0.21%
+   * - func
+     - ``reg_clk``
+     - 31
+     - 310.3
+     - 0.04%
    * - func
      - ``rx_clk``
-     - 72
-     - 720.7
+     - 74
+     - 740.7
      - 0.10%
    * - shift
      - ``scan_clk``
-     - 181
-     - 1,806.7
-     - 0.25%
+     - 140
+     - 1,401.3
+     - 0.19%
    * - all
      -
-     - 414
-     - 4,139.0
-     - 0.57% of 726,414.2 um2
+     - 399
+     - 3,988.8
+     - 0.55% of 721,161.7 um2
 
 Views
 -----
@@ -357,66 +349,14 @@ arc, the latest, so a hold check at your registers behind the block's outputs is
 across the boundary on the netlist and SPEF. The written SDC names the SRAMs by the kit's Liberty library names
 (``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib``), which the SRAMs' typical view serves at every corner.
 
-On run r23 the read-back (the script of ``make views-check``, which ``make signoff`` runs after the sign-off run)
+On run r26 the read-back (the script of ``make views-check``, which ``make signoff`` runs after the sign-off run)
 finds all 16 views and gives the sign-off run's worst setup and hold slack in both modes at all three corners from
-the netlist, the SPEF and the written SDC alone, within 0.005 ns (for example setup +0.134 ns in func mode at ss).
+the netlist, the SPEF and the written SDC alone, within 0.005 ns (for example setup +0.346 ns in func mode at ss).
 The models' setup and hold arcs equal the block's own timing at the ports compared, and their clock-to-output arcs
-lie 0.011 to 0.027 ns later than the block's latest at ff. The clock-to-output arcs put the output wire as a lumped
-load on its driver, so they come out later than the block's. On run r23 ``rx_ready`` can change 0.90 ns before its
-model arc at ff (2.95 ns before it at ss), because its earliest path is much shorter than the latest one that the
+lie 0.013 to 0.027 ns later than the block's latest at ff. The clock-to-output arcs put the output wire as a lumped
+load on its driver, so they come out later than the block's. On run r26 ``rx_ready`` can change 0.91 ns before its
+model arc at ff (2.91 ns before it at ss), because its earliest path is much shorter than the latest one that the
 arc gives. This is why hold across the boundary must be timed on the netlist.
-
-Release 1.4
------------
-
-Release 1.4 is run r24: run r23's final layout with the reset assertion change laid out as a functional change
-(*Run r24: the reset assertion change on run r23's layout*). ``make functional-eco-views`` writes its views into
-``build/herat_sar/functional_eco/final/``, with the scripts and file names of the Views section, one corner a
-session. The change's sign-off configuration freezes the ports, pins, pin order, outline, the place of every
-released cell and the clock tree, and sign-off found no change to any of them. The abstract LEF, the pins by edge,
-the supply straps, the feed points and the port budgets above therefore hold for release 1.4 as well. What differs:
-
-* Reset assertion: see Resets. Case 7 is no longer a limitation of release 1.4.
-* Scan: the four new registers join the chains beside a register of their clock. Chains 0 to 5 hold 1,447 to 1,450
-  flip-flops each, 8,690 in all, and chain 6 holds 660.
-* Clock arrivals move by at most 0.018 ns. With the new register on the ``rx_clk`` tree, the latest ``rx_clk``
-  register, ``u_rx_reset_sync.stage_first``, arrives 0.017 ns later on the project's clock check (3.357 against
-  3.340 ns at ss_100C_1v60, no derate), and ``rx_clk``'s skew grows from 0.575 to 0.586 ns:
-
-  .. list-table:: Register clock arrival in the functional mode (ns), run r24, late arrivals on the flow's extraction with 5% OCV
-     :header-rows: 1
-
-     * - clock
-       - ss_100C_1v60 earliest, mean, latest
-       - tt_025C_1v80 earliest, mean, latest
-       - ff_n40C_1v95 earliest, mean, latest
-     * - ``core_clk``
-       - 3.533, 3.758, 4.085
-       - 1.942, 2.061, 2.248
-       - 1.281, 1.361, 1.481
-     * - ``rx_clk``
-       - 2.910, 3.009, 3.525
-       - 1.595, 1.655, 1.957
-       - 1.055, 1.095, 1.294
-     * - ``tx_clk``
-       - 2.899, 2.972, 3.356
-       - 1.578, 1.622, 1.836
-       - 1.053, 1.082, 1.225
-     * - ``reg_clk``
-       - 2.770, 3.028, 3.339
-       - 1.540, 1.687, 1.866
-       - 1.021, 1.119, 1.242
-
-* The project's clock check passes on the change's database: ``core_clk`` insertion delay 3.934 ns at the
-  ``ctx_lo`` write port (3.933 in run r23), mean 3.578 ns, and skews of 0.525 ns for ``core_clk``, 0.586 for
-  ``rx_clk``, 0.435 for ``tx_clk`` and 0.542 for ``reg_clk``. The eight scheduled offsets measure as in run r23
-  within 0.001 ns, and the skew schedule is unchanged.
-* Hold buffers: 414, as in run r23, with 4,129.0 um2, 0.57% of 727,823.0 um2. By the mode and clock of their
-  smallest slack, 168 are in the functional mode on ``core_clk``, 72 on ``rx_clk`` and 174 in the shift mode on
-  ``scan_clk``. Two of run r23's hold buffers on changed nets were sized to ``buf_2`` by the change's repair.
-* Timing, at sign-off of the change's configuration: setup +0.133 ns (func, ss, ``link_valid`` to the ``cg_rx``
-  gate, +0.134 in run r23) and hold +0.054 ns (shift, ff, +0.057 in run r23), met in both modes at all three
-  corners; no pin over its slew, capacitance or fanout limit; static drop 0.529% on ``VDD`` and 0.524% on ``VSS``.
 
 Estimates
 ---------

@@ -278,6 +278,17 @@ estimate. r01, r02 and r04 ran flow scripts ahead of their first commit, on the 
      - 0
      - 726,414
      - core_clk 3.933 / 0.525 (project check), reg_clk 0.542, rx_clk 0.575, tx_clk 0.435 skew, as r23
+   * - r26, the reset assertion change and five fault mends in the RTL, every stage from synthesis, a clock slew mend
+       stage (release 1.5)
+     - 92c63da (stages to the views), eaa3aac (clock slew mend, finish, views and sign-off)
+     - sign-off
+     - +0.345 (sign-off, func, ss); +0.596 on the detailed route
+     - 0
+     - +0.065 (sign-off, ff)
+     - 0
+     - 0
+     - 721,189
+     - core_clk 3.999 / 0.657 (project check), reg_clk 0.655, rx_clk 0.597, tx_clk 0.415 skew
 
 Release 1.1 is run r18, signed off again from the branch ``release-1.1`` with the lock check in place (SIGNOFF OPEN,
 28 checks passing, electrical open); its record is on that branch.
@@ -285,4 +296,4 @@ Release 1.1 is run r18, signed off again from the branch ``release-1.1`` with th
 Records: `r01 and r02 <r01_synthesis.rst>`_, `r03 and r05 <r03_place.rst>`_, `r04 <r04_backend_trial.rst>`_,
 `r06 and r07 <r06_edge_rows.rst>`_, `r08 and r09 <r08_frozen_netlist.rst>`_, `r10 <r10_skew_schedule.rst>`_, `r11 <r11_moves_before_route.rst>`_ (with `antennas <r11_antennas.rst>`_,
 `idle power <r11_idle_power.rst>`_ and `views <r11_views.rst>`_), `r12 <r12_closure.rst>`_, `r13 <r13_closure.rst>`_, `r14 <r14_closure.rst>`_, `r16 <r16_antenna_trial.rst>`_,
-`r17 <r17_closure.rst>`_, `r18 <r18_third_round.rst>`_, `r19 <r19_route_following.rst>`_, `r20 <r20_branches.rst>`_, `r21 <r21_leaf_buffers.rst>`_, `r22 <r22_tree_window.rst>`_, `r23 <r23_split_clocks.rst>`_, `r24 <r24_reset_change.rst>`_, `r25 <r25_rebuild_and_repair.rst>`_.
+`r17 <r17_closure.rst>`_, `r18 <r18_third_round.rst>`_, `r19 <r19_route_following.rst>`_, `r20 <r20_branches.rst>`_, `r21 <r21_leaf_buffers.rst>`_, `r22 <r22_tree_window.rst>`_, `r23 <r23_split_clocks.rst>`_, `r24 <r24_reset_change.rst>`_, `r25 <r25_rebuild_and_repair.rst>`_, `r26 <r26_fault_mends.rst>`_.

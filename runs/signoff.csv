@@ -5,19 +5,19 @@ herat_sar,bench_load_end_ns,76835.9
 herat_sar,bench_load_start_ns,20833.1
 herat_sar,bench_pdu_latency_cycles,11
 herat_sar,bench_segment_cycles,34
-herat_sar,cell_area_um2,726414
+herat_sar,cell_area_um2,721189
 herat_sar,core_area_um2,6.88289e+06
 herat_sar,die_area_um2,6.99659e+06
 herat_sar,excepted_endpoints,2458
 herat_sar,exceptions,19
-herat_sar,hold_slack_ns,0.056743
+herat_sar,hold_slack_ns,0.064868
 herat_sar,max_delays_ns,13.333
 herat_sar,period_ns,13.333
-herat_sar,power_mw,179.772
-herat_sar,setup_slack_ns,0.13387
-herat_sar,synth_cells,56029
-herat_sar,timed_endpoints,41186
-herat_sar,wire_length_um,4.29208e+06
+herat_sar,power_mw,179.069
+herat_sar,setup_slack_ns,0.345
+herat_sar,synth_cells,55916
+herat_sar,timed_endpoints,41213
+herat_sar,wire_length_um,4.27152e+06
 herat_sar_eco,bench_idle_end_ns,141412
 herat_sar_eco,bench_idle_start_ns,121418
 herat_sar_eco,bench_load_end_ns,76835.9

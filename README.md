@@ -8,44 +8,38 @@ clocks plus scan. The specification is [doc/plan.rst](doc/plan.rst), the ports a
 [doc/interface.rst](doc/interface.rst), [doc/integration.rst](doc/integration.rst) covers placing the block in
 the chip, and [doc/skew_schedule.rst](doc/skew_schedule.rst) gives the clock offsets and balancing.
 
-![Routed design, run r23](runs/r23_layout.png)
+![Routed design, run r26](runs/r26_layout.png)
 
-**Status: signed off on run r23.** `make -j3 signoff THREADS=8 "SIGNOFF_ARGS=--record -v"` from a clean checkout
-of commit db81e70 next to the locked limits, on run r23's stage databases, ends SIGNOFF PASS: 29 checks pass, and frozen, rebuilt, levels, faults and record have nothing to judge. Every
-project check passes, and the views read back within 0.005 ns of sign-off. Run r23 keeps run r22's layout through
-the engineering change stage's second round and runs that stage's third round at commit 406d8bd, which splits slow
-clock nets with a copy of their buffer instead of adding a repeater (*Run r23: clock nets split in the third
-round*). Its first sign-off run, from a clean checkout of 406d8bd, failed only because two pending rows of run r18
-matched nothing any more; they were removed in db81e70. Release 1.3 (tag `v1.3`) is this layout, and its release bars pass (see Release 1.3 below). Run r25
-rebuilt every stage from an empty build folder at commit 80113c5 and reached the same layout figures, and the
-released configuration passed again there (SIGNOFF PASS, 29 checks, every project check passing; *Run r25: the
-layout rebuilt from an empty build folder, and the change's repair*).
+**Status: run r26 (release 1.5) ends SIGNOFF OPEN; it is not signed off.** `make -j3 signoff THREADS=8
+"SIGNOFF_ARGS=--record -v"` from a clean checkout of commit eaa3aac next to the locked limits, on run r26's stage
+databases, passes 28 checks; the mutant check is open as a `tool:` row of [signoff/pending](signoff/pending)
+(sign-off's proof of a mutant runs under a fixed 20 s CPU limit and decides none; `make proofs` proves five of the
+six survivors equivalent). Every project check passes and the views read back within 0.005 ns of sign-off. Run r26
+lays out the main line's RTL, which now carries the reset assertion change of `eco/` (the fourth review's case 7)
+and five receive and transmit fault mends, in one run from synthesis, with a clock slew mend stage on the routed
+database (*Run r26: the fault mends and the reset assertion change in a new layout*). The last signed-off layout
+is run r23 (release 1.3), whose RTL has neither the change nor the mends.
 
-The figures in this README are run r23's, from commit db81e70 (the same layout as 406d8bd). The main line's RTL is
-release 1.1's, so the fourth review's case 7 (a torn FIFO entry or register read at an asynchronous reset
-assertion) is a known limitation of this layout. Release 1.4 (run r24) lays the fix out as a functional change on
-this layout, with its own sign-off configuration, which ends SIGNOFF OPEN (its own goals open, and mutants open as a `tool:` row; every other check passes)
-(see Release 1.4 below). Release 1.2, on the
-branch `release-1.1`, made the same change on release 1.1's layout, which is not signed off.
+The figures in this README are run r26's, from commit eaa3aac, unless another run is named.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, 256-byte segment at the link | 34 cycles | 34 | bench `+test=workload`, r23 sign-off, db81e70 |
-| latency, last beat to first DSP beat | 13 core cycles | 11 | bench `+test=latency`, r23 sign-off, db81e70 |
-| cells (planned 37,000, `NUM_CLASSES` 4 to 12) | 74,000 at most | 56,029 synthesized; 52,654 by sign-off's count, buffers and ties aside | r17, e40a4df (r18 to r23 keep its netlist) |
-| outline from 45% starting utilization, frozen netlist | 1.5:1 at most | core 3211.26 x 2143.36 um, 1.498 (frozen at r08); 45.5% with r17's netlist | r23, db81e70 |
-| setup, routed, sign-off extraction | WNS 0 | met in both modes at every corner; worst +0.134 ns (func, ss, `link_valid` to the `cg_rx` gate); r18: +0.043 ns | r23 sign-off, db81e70 |
-| hold, routed, sign-off extraction | 0 | met in both modes at every corner; worst +0.057 ns (shift, ff); r18: +0.043 ns | r23 sign-off, db81e70 |
-| skew within a domain, aside from offsets | 0.7 ns | project clock check at ss: `core_clk` 0.525 ns, `reg_clk` 0.542, `rx_clk` 0.575, `tx_clk` 0.435; r18: 0.636, 0.543, 0.586, 0.442; r11: 1.335, 0.722, 0.368, 0.501 | r23, db81e70 |
-| `core_clk` insertion delay | 4.0 ns | 3.933 ns at the `ctx_lo` write port (+0.2 ns offset), latest register 3.889 ns, mean 3.576 ns; r18: 4.094 ns; r12: 4.052 ns; r11: 4.727 ns | r23, db81e70 |
-| scheduled offsets | 1.5 ns each | `rbuf` port 1 clocks planned -1.0 ns, measured -1.018 to -1.280 ns; `ctx` port 0 clocks planned +0.2 ns, measured +0.270 and +0.356 ns | r23, db81e70 |
-| hold buffers | under 8% of cell area | 414 buffers, 4,139 um2, 0.57% of 726,414 um2 | r23, db81e70 |
-| idle standard-cell power | 15% of full load | 6.2% (3.220 mW against 51.792 mW, workload windows, final netlist at tt); r18: 6.4%; r11: 24.8% | r23, db81e70 |
-| static IR drop per rail | 3% | 0.53% on VDD (9.52 mV), 0.52% on VSS (9.44 mV) | r23 sign-off, db81e70 |
-| slew, capacitance and fanout | kit and SDC limits | no pin over at any corner in either mode; worst signal pin 0.483 ns at an SRAM address pin (ss); r18: one pin at 0.511 ns | r23 sign-off, db81e70 |
-| signals on met1 to met4, met5 for power | met4 top | routed on met1 to met4, no router violation, no DRC or LVS error | r23 sign-off, db81e70 |
-| coverage, lines and branches | 90% each | 99.0% and 96.9% | r23 sign-off, db81e70 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30 (survivors 3, 11 and 15 proved equivalent by `make proofs`), 14 of 20 | r23 sign-off, db81e70 |
+| throughput, 256-byte segment at the link | 34 cycles | 34 | bench `+test=workload`, r26 sign-off, eaa3aac |
+| latency, last beat to first DSP beat | 13 core cycles | 11 | bench `+test=latency`, r26 sign-off, eaa3aac |
+| cells (planned 37,000, `NUM_CLASSES` 4 to 12) | 74,000 at most | 55,916 synthesized; 52,537 by sign-off's count, buffers and ties aside | r26, eaa3aac |
+| outline from 45% starting utilization, frozen netlist | 1.5:1 at most | core 3211.26 x 2143.36 um, 1.498 (frozen at r08); 45.5% with r26's netlist | r26, eaa3aac |
+| setup, routed, sign-off extraction | WNS 0 | met in both modes at every corner; worst +0.345 ns (func, ss); r23: +0.134 ns | r26 sign-off, eaa3aac |
+| hold, routed, sign-off extraction | 0 | met in both modes at every corner; worst +0.065 ns (ff); r23: +0.057 ns | r26 sign-off, eaa3aac |
+| skew within a domain, aside from offsets | 0.7 ns | project clock check at ss: `core_clk` 0.657 ns, `reg_clk` 0.655, `rx_clk` 0.597, `tx_clk` 0.415; r23: 0.525, 0.542, 0.575, 0.435 | r26, eaa3aac |
+| `core_clk` insertion delay | 4.0 ns | 3.999 ns at register `u_rx_core.u_dsp_out.issued[4]`, mean 3.593 ns; r23: 3.933 ns | r26, eaa3aac |
+| scheduled offsets | 1.5 ns each | `rbuf` port 1 clocks planned -1.0 ns, measured -0.648 to -1.265 ns; `ctx` port 0 clocks planned +0.2 ns, measured +0.181 and +0.149 ns; each timed with and without in *Herat-SAR skew schedule* | r26, eaa3aac |
+| hold buffers | under 8% of cell area | 399 buffers, 3,989 um2, 0.55% of 721,189 um2 | r26, eaa3aac |
+| idle standard-cell power | 15% of full load | 6.3% (3.246 mW against 51.599 mW, workload windows, final netlist at tt) | r26, eaa3aac |
+| static IR drop per rail | 3% | 0.53% on VDD (9.52 mV), 0.52% on VSS (9.43 mV) | r26 sign-off, eaa3aac |
+| slew, capacitance and fanout | kit and SDC limits | no pin over at any corner in either mode; worst signal pin 0.484 ns at an SRAM address pin (ss); clock pins 129.3 ps at tt against 150 | r26 sign-off, eaa3aac |
+| signals on met1 to met4, met5 for power | met4 top | routed on met1 to met4, no router violation, no DRC or LVS error | r26 sign-off, eaa3aac |
+| coverage, lines and branches | 90% each | 99.0% and 97.0% | r26 sign-off, eaa3aac |
+| mutants | 26 of 30, 14 of 20 | **24 of 30** (open, `tool:` row; survivors 3, 8, 11, 15 and 19 proved equivalent by `make proofs`, 4 a power-up state no port test reaches), 14 of 20 | r26 sign-off, eaa3aac |
 
 Every SRAM figure rests on the kit's typical-only SRAM model and is an estimate.
 
@@ -95,60 +89,58 @@ cannot move it. Each later RTL change has a reason from a report, a review or a 
 | 0c68b0f | the flush handshake rewritten: each side clears its pointer while the far side is in flush; a stale acknowledge toggle cannot end the register flush; a beat held over a core reset is dropped uncounted | cases worked through the flush after the third review's fix (doc/design_review.rst, Fourth review) |
 | 7ec1910 | the token buckets charge before the refund and add the refund last, and the refund is formed from registers and the beat's size | a trial layout of the r12 netlist missed setup by 0.79 ns after the tree on the DSP start to bucket path; Yosys proves both modules unchanged |
 | 6c1a214 | each flush acknowledge is held at 0 while both sides of its crossing are in reset, seen through a synchronizer of the far reset | the fourth review's case 1: `make -f flow/checks.mk powerup` found 10 of 200 random power-up states that never finish a flush |
+| 1a0de6c | the reset assertion change of `eco/reset_assert.patch` applied to `rtl/` | the fourth review's case 7, laid out in a new run instead of a functional change |
+| 92c63da | a 13-bit time base with the age held at 4096, the scanner's skip of a context whose restore follows it, `header_issued` not set by a header beat 1 with eop, the DISCARD time at a failed last beat, `TX_BAD` for a first beat with sop after a core reset | five faults found at the ports, each with a bench test that fails without its mend (`make fault-mends`) |
 
 The bench's synchronizer jitter (`tb/sync_jitter.sv`, simulation only) was added for the second review's case 3.
 
 ## Closed and open
 
 Closed: the specification, interface, integration and review documents, the reference model and the two Murphi
-models, the RTL, the testbench (twelve runs passing, coverage 99.0% of lines and 96.9% of branches), the
-constraints for both modes, the flow from synthesis to GDS with the engineering change stage and the hand-off
-views, the floorplan on the frozen outline, the scan chains, the project's own checks with their bad inputs, and
-CI. On run r23 every sign-off check passes and so does every project check: all eight scan chains flush, the
-four-state simulation leaves no control output unknown, the views read back within 0.005 ns of sign-off, hold
-buffers are 0.57% of the cell area, idle power is 6.2% of full load, the outline and the feed points pass, the
-eight scheduled offsets are within 1.5 ns, and skew and insertion delay pass in every domain. The `core_clk`
-insertion delay took eleven runs (r11 to r14, r17, r18, r20 to r23), each with its record in
-[runs/](runs/README.rst). Run r25 rebuilt every stage from an empty build folder at commit 80113c5 (`make -j3 views THREADS=8`, an hour and
-three quarters), and the layout's figures equal run r23's; the released configuration then passed again (SIGNOFF
-PASS, 29 checks) with every project check. The power-up test (`make -f flow/checks.mk powerup`, run again at commit b1c7c88) passes
-200 of 200 random draws, and its overlap and stuck-FIFO cases passed when the RTL last changed. The pending list
-[signoff/pending](signoff/pending) holds only the reset assertion change's rows (its goals, and its mutant figure as a
-`tool:` row); the released configuration has none.
+models, the RTL with the reset assertion change and the five fault mends, the testbench (twelve runs passing,
+coverage 99.0% of lines and 97.0% of branches), the constraints for both modes, the flow from synthesis to GDS with
+the engineering change stage, the clock slew mend stage and the hand-off views, the floorplan on the frozen
+outline, the scan chains, the project's own checks with their bad inputs, and CI. On run r26 every sign-off check
+but mutants passes, and so does every project check: all eight scan chains flush, the four-state simulation leaves
+no control output unknown, the views read back, hold buffers are 0.55% of the cell area, idle power is 6.3%, the
+outline and the feed points pass, the eight scheduled offsets are within 1.5 ns, and skew and insertion delay pass
+in every domain. Each fault mend has a bench test that fails without it (`make fault-mends`), the torn-word test
+passes on `rtl/` and fails on the RTL from before the change (`make eco-reset-test`), and the power-up tests
+(`powerup`, `powerup-overlap`, `powerup-stuck`) pass on this RTL. Each scheduled offset's worst slack with and
+without it on run r26 is in *Herat-SAR skew schedule*, Run r26.
 
 Open or not done:
 
-* A torn FIFO entry or register read is possible at an asynchronous reset assertion (fourth review, case 7), a
-  known limitation of the main line's RTL and so of run r23 and releases 1.1 and 1.3 (*Herat-SAR integration
-  notes*, Resets). The change that closes it is in `eco/` as a patch on the RTL, with its trace in the plan's
-  Resets section. `make eco-reset-test` fails on the released RTL (16 of 16 runs, 93 torn or repeated words) and
-  on the change's first version, and passes on the change; four of the sixth review's cases rest on argument.
-  Release 1.4 (run r24) lays the change out on run r23's layout. Its configuration is not signed off. Its goals are
-  open: 156 cells added against the change's own bound of 80, and 494 nets routed again by sign-off's count
-  against 300. Run r25 tried four repairs that add fewer cells (*Run r25: the layout rebuilt from an empty build folder, and the
-  change's repair*): the fewest before routing were 107 cells, and that repair then left 35 released drivers over a
-  limit after routing; no trial reached the bounds, which are not relaxed. Its mutant figure is open too, as a
-  `tool:` row: 25 of 30 on the patched RTL against 26. The new survivor 19 is proved equivalent by `make proofs`,
-  as are survivors 3, 11 and 15, the project's own check standing in, but sign-off's proof of a mutant runs under
-  `prlimit --cpu=20` whatever `patience` is (patience 40 tried on the change's configuration in run r25), although
-  its help says that patience multiplies every tool's time-out.
-* The engineering change stage (`make eco`, not the functional change stage, which estimates every net) times each
-  net that it edits without wire: a net estimated alone after the
-  extraction is read loses its parasitics and gets none (0 pF for a net with a load added 1,376 um away). Reading
-  the extraction over a placement estimate of every net stopped the second round on EST-0104, so the fault is
-  open. Run r23's third-round splits were placed without an estimate, and its extraction confirmed them.
-* Antennas: the global route's first round finds about 1,000 nets over the rule (1,013 on r13's route), mended by
-  jumpers and diodes. *Run r11: antennas, layer use and congestion on the global route* gives the cause, and run
-  r16's wire-length limit at placement fell short of the 30% that would have taken it into the flow; no layer
-  change has been tried.
+* **Mutants, 24 of 30 against 26** (`tool:` row in [signoff/pending](signoff/pending)). Sign-off's proof of a
+  mutant runs under `prlimit --cpu=20` whatever `patience` is, although its help says that patience multiplies
+  every tool's time-out. Tried again with signoff 1.6d on this RTL: no survivor was decided, survivor 8 included,
+  which `make proofs` proves in 0.4 s. `make proofs` stands in and proves survivors 3, 8, 11, 15 and 19
+  equivalent. Survivor 4, in the power-up clear, differs only from a power-up state that the power-up sequence
+  excludes (design review, Fifth review), and no test at the ports can see it.
+* `core_clk` insertion delay meets its 4.0 ns by 1 ps, and `reg_clk` skew is 0.655 ns against 0.7 after the clock
+  slew mend delayed two `reg_rdata` registers. Against run r23, insertion grew by 0.066 ns and `core_clk` skew by
+  0.132 ns.
+* The `rbuf` port 1 offset no longer helps setup on run r26: its paths have +0.346 ns with it and +1.536 ns
+  without it at ss (*Herat-SAR skew schedule*, Run r26). It was not changed.
+* The clock slew mend stage leaves its two pins at 0.213 ns at ss, over its own 0.19 ns trigger though within
+  sign-off's tt limit (129.3 ps against 150), and why the change stage's third round did not mend them was not
+  traced.
+* The project's clock check, when no slow-corner SPEF lies beside the database, extracts on its own, and on run
+  r26's final database read 2.988 ns of `core_clk` insertion where the SPEF gives 3.999 ns. `make signoff` runs
+  it after the views, which write the SPEF; the gap was not investigated.
+* The engineering change stage (`make eco`) times each net that it edits without wire: a net estimated alone
+  after the extraction is read loses its parasitics and gets none. Reading the extraction over a placement
+  estimate of every net stopped the second round on EST-0104, so the fault is open.
+* Antennas: the global route's first round finds about 1,000 nets over the rule, mended by jumpers and diodes
+  (*Run r11: antennas, layer use and congestion on the global route*); no layer change has been tried.
 * The bench's jitter moves every bit of a pointer alike, so a pointer jump that crosses bit by bit is not
-  simulated, and three scratch mutations of the flush terms were caught by no run. Survivor 4 of the mutant draw,
-  in the power-up clear, is one that no test at the ports can see (design review, Fifth review), and the coverage
-  of the bench's chain joins on every cell of the receive buffer rests on the order in which two releases in one
-  cycle return to the free list, which the specification leaves free; no coverage point checks it.
-* The sign-off proof of a mutant runs under a fixed 20 s CPU limit that `patience` does not raise (tried again
-  with signoff 1.6d, and at patience 40 on the change's configuration in run r25), so it counts no survivor as
-  equivalent; `make proofs` proves survivors 3, 11 and 15, and on the patched RTL 15 and 19.
+  simulated, and three scratch mutations of the flush terms were caught by no run. The coverage of the bench's
+  chain joins on every cell of the receive buffer rests on the order in which two releases in one cycle return to
+  the free list, which the specification leaves free; no coverage point checks it.
+* The functional change stage of releases 1.2 and 1.4 (`flow/functional_eco.mk`, `flow/functional_eco*.tcl`,
+  `signoff/herat_sar_eco.toml`) stays in the tree outside the build and CI, since the main line's RTL now carries
+  the change; it runs at commit 3c66ea2, where its configuration ends SIGNOFF OPEN on its own goals (156 cells
+  added against 80, 494 nets routed again against 300) and its mutant figure.
 * Every SRAM figure rests on the kit's typical-only SRAM model and is an estimate.
 
 ## Release 1.0
@@ -242,6 +234,28 @@ OPEN, 28 passed; open: goals, and mutants as a `tool:` row), and the recorded fi
 `runs/signoff.csv`. Four repair trials of run r25 did not reach the goals (*Run r25: the layout rebuilt from an
 empty build folder, and the change's repair*). The record is *Run r24: the reset assertion change on run r23's layout*, and the
 picture `runs/r24_layout.png` shows the change's cells. The annotated tag `v1.4` marks the commit of this record.
+
+## Release 1.5
+
+Release 1.5 is run r26 on the main line: the RTL with the reset assertion change and the five receive and
+transmit fault mends, laid out in a new run from synthesis, not as a functional change (*Run r26: the fault mends
+and the reset assertion change in a new layout* gives the reason). Its sign-off run is `make -j3 signoff THREADS=8
+"SIGNOFF_ARGS=--record -v"` from a clean checkout of commit eaa3aac next to the locked limits, on run r26's stage
+databases: SIGNOFF OPEN (28 checks passed; open: mutants, a `tool:` row). **Release 1.5 is not signed off.** Every
+project check passes and the views read back within 0.005 ns of sign-off. `runs/signoff.csv` holds its recorded
+figures. The first sign-off run of r26, from a clean checkout of 8a28c2f before the clock slew mend stage, failed
+on two `reg_clk` clock pins at 184.6 ps against 150 ps at tt; eaa3aac adds the stage. Because an item is open,
+`signoff run --release` was not run. The annotated tag `v1.5` marks the commit of this README. The integration
+notes and the skew schedule give run r26's figures.
+
+| figure | release 1.3 (r23) | release 1.5 (r26) |
+|---|---|---|
+| setup / hold (sign-off) | +0.134 / +0.057 ns | +0.345 / +0.065 ns |
+| `core_clk` insertion, skew (project check) | 3.933, 0.525 ns | 3.999, 0.657 ns (+0.066, +0.132) |
+| `reg_clk`, `rx_clk`, `tx_clk` skew | 0.542, 0.575, 0.435 ns | 0.655, 0.597, 0.415 ns |
+| hold buffers, idle power | 414, 6.2% | 399, 6.3% |
+| mutants (26 needed) | 26 of 30 | 24 of 30 (`tool:` row) |
+| fourth review's case 7 | known limitation | fixed in the RTL |
 
 Runs r13, r14 and r17 are not releases. r13's sign-off run is `make -j3 signoff THREADS=12
 SIGNOFF_ARGS=--record` from a clean checkout of commit 3dd5bf6. r14's is `make -j3 signoff THREADS=12
