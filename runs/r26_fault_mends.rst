@@ -175,6 +175,8 @@ of each of the 400 worst endpoints, and takes the smaller of that and the rows' 
 skew schedule*, Run r26. The ``rbuf`` offset no longer helps setup: its reads have +2.984 ns with it, and the port
 1 chip select that the early clock captures is the worst setup path of the run.
 
+CI (``.ci/run`` with an empty home, from a clean checkout of 82eccd6) passed in 15 minutes.
+
 Misses and weaknesses
 ---------------------
 
